@@ -217,12 +217,12 @@ Stream sideband
 Memory master
 ~~~~~~~~~~~~~
 
-Each block is one INCR burst of 16 beats of 32 bytes (``arlen`` and ``awlen`` 15, size and burst type at their AXI4 defaults), so no burst crosses a 4 KiB boundary. IDs are not used, so responses return in order. At most four read bursts are outstanding, and a read burst is issued only when the transmit crossing FIFO has room for all of it, so ``m_axi_rready`` stays high in normal operation. Write bursts are issued only when their 16 beats are in the receive crossing FIFO, so ``m_axi_wvalid`` has no gaps within a burst. ``m_axi_wstrb`` is all ones except while a burst is finished after a core reset (see Resets).
+Each block is one INCR burst of 16 beats of 32 bytes (``arlen`` and ``awlen`` 15, size and burst type at their AXI4 defaults), so no burst crosses a 4 KiB boundary. IDs are not used, so responses return in order. At most four read bursts are outstanding, and a read burst is issued only when the transmit crossing FIFO has room for all of it, so ``m_axi_rready`` stays high in normal operation. Write bursts are issued only when their 16 beats are in the receive crossing FIFO, so ``m_axi_wvalid`` has no gaps within a burst. The write response is registered at the pins, and ``m_axi_bready`` is low in the cycle after each response and while a response waits to cross to the engine domain. ``m_axi_wstrb`` is all ones except while a burst is finished after a core reset (see Resets).
 
 CSR slave
 ~~~~~~~~~
 
-The slave takes 32-bit accesses (``csr_hsize`` 2) at word addresses. Another size gets a two-cycle ERROR response. An unmapped address reads zero and ignores writes. Registers in the engine domain are reached by a request and acknowledge handshake across the clocks, so an access to them takes up to 12 fab_clk cycles with ``csr_hreadyout`` low. While the engine domain is in reset they read zero and ignore writes, with no wait.
+The slave takes 32-bit accesses (``csr_hsize`` 2) at word addresses. Another size gets a two-cycle ERROR response. An unmapped address reads zero and ignores writes. The slave registers the address phase and decodes it in the first cycle of the data phase, so every access, an ERROR response included, starts with one wait state with ``csr_hreadyout`` low. The ID register and unmapped addresses answer after that wait state. Registers in the engine domain are reached by a request and acknowledge handshake across the clocks, so an access to them takes up to 12 fab_clk cycles with ``csr_hreadyout`` low. While the engine domain is in reset they read zero and ignore writes, after the one wait state.
 
 ========  ==============  ======  ==================================================================
 Address   Name            Access  Content

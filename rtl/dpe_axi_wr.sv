@@ -54,7 +54,8 @@ module dpe_axi_wr (
   logic [2:0]  outstanding;
   logic [6:0]  beats_left;           // beats of issued bursts not yet taken from the FIFO
   logic [3:0]  beat_count;
-  logic        response;
+  logic        response;             // registered B handshake, counted one cycle after the pins
+  logic [1:0]  response_resp;
 
   // Tags of the bursts in flight
   logic [4:0]  burst_tags [4];
@@ -147,9 +148,22 @@ module dpe_axi_wr (
   assign rxf_pop_ready = (beats_left != 7'd0) & ~draining & ~skid_valid;
   assign beat_strobe = ~draining;
 
-  // BURSTS IN FLIGHT
-  assign response = m_axi_bvalid & m_axi_bready;
+  // B INPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (fab_srst) begin
+      response <= 1'b0;
+    end else begin
+      response <= m_axi_bvalid & m_axi_bready;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (m_axi_bready) begin
+      response_resp <= m_axi_bresp;
+    end
+  end
+
+  // BURSTS IN FLIGHT
   always_ff @(posedge clk) begin
     if (fab_srst) begin
       outstanding <= 3'd0;
@@ -174,6 +188,7 @@ module dpe_axi_wr (
 
   // W OUTPUT REGISTER AND SKID
   // The FIFO side sees only the skid register's state, so wready from the pin reaches nothing but load enables.
+  // A beat is taken from the source only while the skid register is empty.
   assign output_free = ~m_axi_wvalid | m_axi_wready;
 
   always_ff @(posedge clk) begin
@@ -188,20 +203,17 @@ module dpe_axi_wr (
     end
   end
 
+  // Loaded whenever free, and read only with wvalid
   always_ff @(posedge clk) begin
-    if (output_free && skid_valid) begin
-      m_axi_wdata <= skid_data;
-      m_axi_wstrb <= {32{skid_strobe}};
-      m_axi_wlast <= skid_last;
-    end else if (output_free && source_fire) begin
-      m_axi_wdata <= rxf_pop_data;
-      m_axi_wstrb <= {32{beat_strobe}};
-      m_axi_wlast <= source_last;
+    if (output_free) begin
+      m_axi_wdata <= skid_valid ? skid_data : rxf_pop_data;
+      m_axi_wstrb <= {32{skid_valid ? skid_strobe : beat_strobe}};
+      m_axi_wlast <= skid_valid ? skid_last : source_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (source_fire && (skid_valid || !output_free)) begin
+    if (source_fire && !output_free) begin
       skid_data <= rxf_pop_data;
       skid_strobe <= beat_strobe;
       skid_last <= source_last;
@@ -209,7 +221,8 @@ module dpe_axi_wr (
   end
 
   // WRITE RESPONSE STATUS
-  // One response is held at a time, and bready falls while it waits for the status queue.
+  // One response is held at a time, in the B input register or in the status register. bready falls for the cycle
+  // after a handshake and while a response waits for the status queue.
   assign status_next = ~draining & ~core_rst_fab & ((response & ~draining) | (wrst_valid & ~wrst_ready));
 
   always_ff @(posedge clk) begin
@@ -218,14 +231,14 @@ module dpe_axi_wr (
       m_axi_bready <= 1'b0;
     end else begin
       wrst_valid <= status_next;
-      m_axi_bready <= ~status_next;
+      m_axi_bready <= ~(m_axi_bvalid & m_axi_bready) & ~status_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (response) begin
       wrst_tag <= burst_tags[tag_read];
-      wrst_resp <= m_axi_bresp;
+      wrst_resp <= response_resp;
     end
   end
 

@@ -44,7 +44,7 @@ module dpe_csr (
 
   typedef enum logic [1:0] {
     IDLE,
-    REQUEST,
+    DECODE,
     WAIT,
     ERROR
   } fab_state_t;
@@ -52,11 +52,12 @@ module dpe_csr (
   // Fab side
   fab_state_t  state;
   logic        access;
-  logic [5:0]  access_word;
-  logic        access_core;
   logic        request_toggle;
   logic        request_write;
   logic [5:0]  request_word;
+  logic [2:0]  request_size;
+  logic        request_engine;
+  logic        request_start;
   logic [1:0]  request_data;          // only CONFIG keeps written bits
   logic        acknowledge_fab;
   logic        fab_clear;
@@ -75,18 +76,30 @@ module dpe_csr (
   logic [2:0]  counter_index;
 
   // ADDRESS PHASE
+  // The address phase is only registered here. Every access spends its first data phase cycle, a wait state, on the
+  // decode, so the pins never reach the decode or the outputs.
   assign access = csr_hsel & csr_hready & csr_htrans[1] & (state == IDLE);
-  assign access_word = csr_haddr[7:2];
-  assign access_core = (access_word == WORD_CONFIG) | (access_word == WORD_STATUS)
-                     | (access_word[5:2] == 4'b0001) | (access_word[5:2] == 4'b0010);
+
+  always_ff @(posedge fab_clk) begin
+    if (access) begin
+      request_word <= csr_haddr[7:2];
+      request_write <= csr_hwrite;
+      request_size <= csr_hsize;
+    end
+  end
 
   // Byte offset and the sequential flag change nothing here
   logic unused_address_bits;
 
   assign unused_address_bits = ^{csr_haddr[1:0], csr_htrans[0], csr_hwdata[31:2]};
 
+  // DECODE
+  assign request_engine = (request_word == WORD_CONFIG) | (request_word == WORD_STATUS)
+                        | (request_word[5:2] == 4'b0001) | (request_word[5:2] == 4'b0010);
+  assign request_start = (state == DECODE) & (request_size == 3'd2) & request_engine & ~core_rst_fab;
+
   // FAB STATE MACHINE
-  // Engine registers are answered at once, with zero, while the engine domain is in reset.
+  // Engine registers are answered after the decode cycle, with zero, while the engine domain is in reset.
   assign fab_clear = fab_srst | core_rst_fab;
 
   always_ff @(posedge fab_clk) begin
@@ -100,24 +113,18 @@ module dpe_csr (
         IDLE: begin
           csr_hresp <= 1'b0;
           csr_hreadyout <= 1'b1;
-          if (access && csr_hsize != 3'd2) begin
-            state <= ERROR;
-            csr_hreadyout <= 1'b0;
-            csr_hresp <= 1'b1;
-          end else if (access && access_core && !core_rst_fab) begin
-            state <= REQUEST;
-            csr_hreadyout <= 1'b0;
-          end else if (access) begin
-            csr_hrdata <= (!csr_hwrite && access_word == WORD_ID) ? ID_VALUE : 32'd0;
-          end
         end
 
-        REQUEST: begin
-          state <= WAIT;
-          if (core_rst_fab) begin
+        DECODE: begin
+          if (request_size != 3'd2) begin
+            state <= ERROR;
+            csr_hresp <= 1'b1;
+          end else if (request_start) begin
+            state <= WAIT;
+          end else begin
             state <= IDLE;
             csr_hreadyout <= 1'b1;
-            csr_hrdata <= 32'd0;
+            csr_hrdata <= (!request_write && request_word == WORD_ID) ? ID_VALUE : 32'd0;
           end
         end
 
@@ -139,20 +146,19 @@ module dpe_csr (
           csr_hreadyout <= 1'b1;
         end
       endcase
+
+      // Kept out of the case, so that the pins reach ready and the state through a single gate
+      if (access) begin
+        state <= DECODE;
+        csr_hreadyout <= 1'b0;
+      end
     end
   end
 
-  // HELD REQUEST
-  always_ff @(posedge fab_clk) begin
-    if (access) begin
-      request_word <= access_word;
-      request_write <= csr_hwrite;
-    end
-  end
-
+  // REQUEST TO THE ENGINE
   // Write data arrives in the data phase and is taken with the toggle, which the core sees only two edges later.
   always_ff @(posedge fab_clk) begin
-    if (state == REQUEST) begin
+    if (state == DECODE) begin
       request_data <= csr_hwdata[1:0];
     end
   end
@@ -160,7 +166,7 @@ module dpe_csr (
   always_ff @(posedge fab_clk) begin
     if (fab_clear) begin
       request_toggle <= 1'b0;
-    end else if (state == REQUEST) begin
+    end else if (request_start) begin
       request_toggle <= ~request_toggle;
     end
   end

@@ -90,6 +90,7 @@ module dpe_merge
   logic [2:0]   prefetch_checks_q;
   logic [38:0]  prefetch_addr_q;
   logic [31:0]  prefetch_ref_q;
+  logic [16:0]  prefetch_ref_high_q;       // reference tag bits 31:15 plus one
   logic [7:0]   cursor_q;                  // packet lane after the last fragment
   logic [15:0]  carry_guard_q;             // first fragment of a block that goes on in the next packet
   logic         prefetch_start;
@@ -121,6 +122,7 @@ module dpe_merge
   logic [15:0]  join_carry_q;
   logic [15:0]  join_power_q;
   logic [14:0]  join_block_q;
+  logic [15:0]  join_ref_low_q;            // reference tag bits 14:0 with their carry
   logic [6:0]   join_pf_position_q;
   logic         item_valid_q;
   logic         item_last_q;
@@ -287,6 +289,13 @@ module dpe_merge
     end
   end
 
+  // The incremented upper half is ready one cycle after the prefetch starts, well before the first entry joins.
+  always_ff @(posedge clk) begin
+    if (prefetch_active_q) begin
+      prefetch_ref_high_q <= prefetch_ref_q[31:15] + 17'd1;
+    end
+  end
+
   // ENTRY READ
   always_ff @(posedge clk) begin
     if (core_srst) begin
@@ -329,7 +338,8 @@ module dpe_merge
   end
 
   // GUARD JOIN
-  // guard(A B) = guard(A) * x^(64 lanes(B)) + guard(B), multiplied one stage after the table lookup.
+  // guard(A B) = guard(A) * x^(64 lanes(B)) + guard(B), multiplied one stage after the table lookup. The reference
+  // tag sum is split the same way: the lower half is added here, and its carry selects the upper half.
   always_ff @(posedge clk) begin
     if (core_srst) begin
       join_valid_q <= 1'b0;
@@ -349,13 +359,14 @@ module dpe_merge
       join_carry_q <= carry_guard_q;
       join_power_q <= GUARD_POWER[16 * entry_lanes[5:0] +: 16];
       join_block_q <= entry_block;
+      join_ref_low_q <= {1'b0, prefetch_ref_q[14:0]} + {1'b0, entry_block};
       join_pf_position_q <= entry_pf_position[6:0];
     end
     if (join_valid_q) begin
       item_last_q <= join_last_q;
       item_closes_q <= join_closes_q;
       item_guard_q <= join_merge_q ? crc16_multiply(join_carry_q, join_power_q) ^ join_guard_q : join_guard_q;
-      item_ref_q <= prefetch_ref_q + {17'h0, join_block_q};
+      item_ref_q <= {join_ref_low_q[15] ? prefetch_ref_high_q : prefetch_ref_q[31:15], join_ref_low_q[14:0]};
       item_block_q <= join_block_q;
       item_pf_position_q <= join_pf_position_q;
     end
@@ -699,6 +710,8 @@ module dpe_merge
         else $error("retired row count disagrees with the packet length");
       assert (!check_push || check_count_q != 3'd4)
         else $error("check queue overflow");
+      assert (!join_valid_q || prefetch_ref_high_q == prefetch_ref_q[31:15] + 17'd1)
+        else $error("reference tag upper half used before it is ready");
       assert (!push_q || rxf_free_count != 7'd0)
         else $error("receive FIFO push without room");
       assert (!(verdict_push && verdict_count_q == 2'd2 && !verdict_pop))
