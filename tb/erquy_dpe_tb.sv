@@ -209,6 +209,9 @@ module erquy_dpe_tb;
   localparam int FAULT_ICRC = 1;
   localparam int FAULT_KEEP = 2;
   localparam int FAULT_PAYLOAD = 3;
+  localparam int FAULT_LONG = 4;
+  localparam int FAULT_EXTRA = 5;
+  localparam int FAULT_SHORT = 6;
 
   // RUN SETTINGS
   string test_name;
@@ -400,11 +403,16 @@ module erquy_dpe_tb;
 
   // The receive buffer is filled with other data first, so that a missing write shows.
   function automatic logic [127:0] prepare_receive(int tag, int blocks, longint address, logic [2:0] checks);
+    logic [15:0] app_tag = 16'(random32());
+    logic [31:0] ref_tag = random32();
+    return prepare_receive_tags(tag, blocks, address, checks, app_tag, ref_tag);
+  endfunction
+
+  function automatic logic [127:0] prepare_receive_tags(int tag, int blocks, longint address, logic [2:0] checks,
+                                                        logic [15:0] app_tag, logic [31:0] ref_tag);
     byte_queue_t data;
     byte_queue_t stream;
     int no_errors [$];
-    logic [15:0] app_tag = 16'(random32());
-    logic [31:0] ref_tag = random32();
     logic [15:0] first = next_psn;
     random_bytes(BLOCK_BYTES * blocks, data);
     memory.load(address, data);
@@ -627,7 +635,17 @@ module erquy_dpe_tb;
     packet.beats = {};
     if (fault == FAULT_PAYLOAD)
       stream[PACKET_BYTES * index + 40] ^= 8'h10;
-    packet_beats(stream, PACKET_BYTES * index, length, user, packet.beats);
+
+    // A packet longer or shorter than its PSN's share of the stream, with a correct ICRC over what it carries.
+    if (fault == FAULT_LONG || fault == FAULT_EXTRA || fault == FAULT_SHORT) begin
+      byte_queue_t resized;
+      int size = length + (fault == FAULT_LONG ? 2048 : (fault == FAULT_EXTRA ? 8 : -8));
+      for (int i = 0; i < size; i++)
+        resized.push_back(i < length ? stream[PACKET_BYTES * index + i] : byte'(random32()));
+      packet_beats(resized, 0, size, user, packet.beats);
+    end else begin
+      packet_beats(stream, PACKET_BYTES * index, length, user, packet.beats);
+    end
     if (fault == FAULT_ICRC) begin
       int last = packet.beats.size() - 1;
       packet.beats[last].data[8 * ((length % 32) + 1) +: 8] ^= 8'h01;
@@ -1427,6 +1445,21 @@ module erquy_dpe_tb;
     wait_quiet("write and protection error");
     memory.clear_errors();
 
+    // SLVERR on the last beat of block 4 alone, so that the burst's status comes from its last beat
+    memory.read_error[(48'h3103_0000 >> 5) + 16 * 4 + 15] = 2'b10;
+    transmit(1, 8, 48'h3103_0000);
+    memory_error_count++;
+    wait_quiet("read error on the last beat of a burst");
+    memory.clear_errors();
+
+    // reference tags that carry out of bit 15 and wrap past 2^32 within one command, both ways
+    for (int i = 0; i < 2; i++) begin
+      logic [31:0] ref_tag = i == 0 ? 32'h0000_7FFC : 32'hFFFF_FFFC;
+      submit(prepare_transmit_tags(1, 8, 48'h3300_0000 + 48'h10000 * i, 1'b1, 16'(random32()), ref_tag), 1'b1, -1);
+      submit(prepare_receive_tags(2, 8, 48'h3310_0000 + 48'h10000 * i, 3'b111, 16'(random32()), ref_tag), 1'b1, -1);
+      wait_quiet("reference tag carry");
+    end
+
     check_counters();
     clear_counters();
   endtask
@@ -1736,6 +1769,35 @@ module erquy_dpe_tb;
     $display("BENCH NOTE regional clocks %b while transmit waits for memory in mid-block", value[25:22]);
     core_reset(0);
     memory.pause_beat = -1;
+    first_cycle_accesses(1'b1, 1'b0);
+
+    // A CONFIG access that waits on the engine when a core reset begins ends with the value from before the reset
+    // or with zero, and a write lost to the reset leaves the reset value.
+    for (int offset = 0; offset < 12; offset++) begin
+      ahb.write(CSR_CONFIG, 32'h2);
+      fork
+        ahb.read(CSR_CONFIG, value);
+        begin
+          repeat (offset) @(posedge fab_clk);
+          core_reset(0);
+        end
+      join
+      if (value != 32'h2 && value != 32'h0)
+        fail($sformatf("CONFIG reads %h across the start of a core reset, expected 2 or 0", value));
+      wait (cmd_ready);
+      wait_cycles(20);
+      ahb.check(CSR_CONFIG, 32'h3, '1);
+      fork
+        ahb.write(CSR_CONFIG, 32'h0);
+        begin
+          repeat (offset) @(posedge fab_clk);
+          core_reset(0);
+        end
+      join
+      wait (cmd_ready);
+      wait_cycles(20);
+      ahb.check(CSR_CONFIG, 32'h3, '1);
+    end
     first_cycle_accesses(1'b1, 1'b0);
   endtask
 
@@ -2229,6 +2291,33 @@ module erquy_dpe_tb;
       hold_packets(word, 1'b0);
       wait_quiet("bad tail during retirement");
     end
+
+    // The 18-row last packet of a seven-block command is read while the 18-row last packet of the next one is
+    // written, at each offset, so that both change slot on one bank at once and a write takes the second queue entry.
+    for (int gap = 8; gap < 28; gap++) begin
+      for (int i = 0; i < 3; i++) begin
+        group[i] = prepare_receive(1 + i, i == 2 ? 2 : 7, 48'hD080_0000 + 48'h4000 * (3 * gap + i), 3'b111);
+        hold_packets(group[i], 1'b1);
+        submit(group[i], 1'b1, -1);
+      end
+      first = group[0][88:73];
+      wait_open(3);
+      wait_head(first);
+      for (int index = 0; index < 7; index++)
+        if (index != 3)
+          send_packet(index < 4 ? 1 : 2, first + 16'(index), FAULT_NONE);
+      wait_results();
+      wait_head(first + 16'd3);
+      send_packet(1, first + 16'd3, FAULT_NONE);
+      wait_sent();
+      wait_cycles(gap);
+      send_packet(2, first + 16'd7, FAULT_NONE);
+      send_packet(3, first + 16'd8, FAULT_NONE);
+      wait_results();
+      for (int i = 0; i < 3; i++)
+        hold_packets(group[i], 1'b0);
+      wait_quiet("two slot changes on one bank");
+    end
     check_counters();
   endtask
 
@@ -2278,6 +2367,23 @@ module erquy_dpe_tb;
       hold_packets(word, 1'b0);
       wait_quiet("good copy a few cycles behind a bad one");
     end
+
+    // Copies whose length is not their PSN's: a last packet one lane long or short, with its field then followed
+    // by data, and a packet of 97 beats. Each is a bad packet, and its good copy follows.
+    word = prepare_receive(3, 2, 48'hD073_0000, 3'b111);
+    first = word[88:73];
+    hold_packets(word, 1'b1);
+    submit(word, 1'b1, -1);
+    wait_open(3);
+    send_packet(3, first + 16'd1, FAULT_EXTRA);
+    send_packet(3, first + 16'd1, FAULT_SHORT);
+    send_packet(3, first, FAULT_LONG);
+    send_packet(3, first, FAULT_EXTRA);
+    send_packet(3, first + 16'd1, FAULT_NONE);
+    send_packet(3, first, FAULT_NONE);
+    wait_results();
+    hold_packets(word, 1'b0);
+    wait_quiet("copies of the wrong length");
     check_counters();
   endtask
 
