@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_db $flow_dir/place.odb
+read_db $flow_dir/stitch.odb
 flow_read_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]

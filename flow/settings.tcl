@@ -44,6 +44,34 @@ set ring_pin_table [file join [file dirname [info script]] ring_pins.csv]
 set signal_layers {M2 M7}
 set supply_layers {M8 M9}
 
+# CLOCK TREE
+# The five core branches in hub order; spines are the top levels of each branch's tree. Clock buffers are SLVT.
+set core_regions {tx rx reorder merge on}
+set clock_layers {M4 M7}
+set clock_estimate_layer M5
+set spine_levels 2
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+# Fine-grained gates with up to 16, 32 or 48 registers take these sizes and drive them directly.
+set fine_gate_sizes {16 ICGx2 32 ICGx4 48 ICGx5}
+# A gate with more registers than that is copied, one copy for each clone_group registers.
+set clone_group 40
+set pad_buffer BUFx4_ASAP7_75t_SL
+set pad_tolerance 15.0
+set register_pad_buffer BUFx12f_ASAP7_75t_SL
+set register_pad_limit 10
+set pad_rounds 12
+set tree_root_buffer BUFx12f_ASAP7_75t_SL
+set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# REPAIR MARGINS
+# Sign-off reads hold at the fast corner a few ps off the flow's estimate, so hold is repaired with some margin.
+set setup_margin 0
+set hold_margin 10
+
+# ROUTING
+set routing_adjustment 0.25
+set antenna_rounds 3
+
 # PLACEMENT AND REPAIR
 # Besides the platform's bars, no cell without a scan twin and no new clock gate may appear after synthesis.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

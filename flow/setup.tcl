@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
 # LIBRARIES
-# Every stage up to placement times the slow corner only; the macros have no other view.
+# Every stage up to placement times the slow corner only; the macros have no other view. From the clock tree on, a
+# stage that sets ::flow_corners before this file times the slow corner for setup and the fast one for hold.
 source $platform_dir/liberty_suppressions.tcl
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -14,12 +15,25 @@ foreach vt {L R SL} {
 foreach macro [list $bank_master $fragment_master $regfile_master] {
   read_lef $platform_dir/lef/$macro.lef
 }
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-  }
-  read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+if {![info exists ::flow_corners]} {
+  set ::flow_corners {}
 }
-foreach macro [list $bank_master $fragment_master $regfile_master] {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
+set library_corners [expr {[llength $::flow_corners] ? $::flow_corners : {slow}}]
+if {[llength $::flow_corners]} {
+  define_corners {*}$::flow_corners
+}
+set corner_codes {slow SS typical TT fast FF}
+foreach corner $library_corners {
+  set code [dict get $corner_codes $corner]
+  set corner_option [expr {[llength $::flow_corners] ? [list -corner $corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    # The platform's own releases: the fast RVT corner also ships a later SIMPLE release, which the flow does not use.
+    foreach group {AO INVBUF OA SIMPLE} release {211120 220122 211120 211120} {
+      read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_$release.lib.gz
+    }
+    read_liberty {*}$corner_option [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib]
+  }
+  foreach macro [list $bank_master $fragment_master $regfile_master] {
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/$macro.lib
+  }
 }

@@ -16,13 +16,17 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: synth floorplan pdn scan place repair check-floorplan FORCE
+.PHONY: synth floorplan pdn scan place stitch repair cts groute route check-floorplan FORCE
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
+stitch: $(FLOW_DIR)/stitch.odb
 repair: $(FLOW_DIR)/repair.odb
+cts: $(FLOW_DIR)/cts.odb
+groute: $(FLOW_DIR)/groute.odb
+route: $(FLOW_DIR)/route.odb
 
 # STAMPS
 $(FLOW_DIR)/synth.stamp: FORCE
@@ -40,8 +44,26 @@ $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/pdn.stamp FORCE
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/scan.stamp FORCE
 	$(call flow_stamp,flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
 
-$(FLOW_DIR)/repair.stamp: $(FLOW_DIR)/place.stamp FORCE
+$(FLOW_DIR)/stitch.stamp: $(FLOW_DIR)/place.stamp FORCE
+	$(call flow_stamp,flow/stitch.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
+
+$(FLOW_DIR)/repair.stamp: $(FLOW_DIR)/stitch.stamp FORCE
 	$(call flow_stamp,flow/repair.tcl flow/report.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
+
+$(FLOW_DIR)/cts_built.stamp: $(FLOW_DIR)/repair.stamp FORCE
+	$(call flow_stamp,flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
+
+$(FLOW_DIR)/cts_tree.stamp: $(FLOW_DIR)/cts_built.stamp FORCE
+	$(call flow_stamp,flow/cts_pad.tcl flow/trunk.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
+
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/cts_tree.stamp FORCE
+	$(call flow_stamp,flow/cts_repair.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
+
+$(FLOW_DIR)/groute.stamp: $(FLOW_DIR)/cts.stamp FORCE
+	$(call flow_stamp,flow/groute.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
+
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/groute.stamp FORCE
+	$(call flow_stamp,flow/droute.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
 
 # SYNTHESIS
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command line, where it wins. The two kit
@@ -66,9 +88,27 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.stamp | $(FLOW_DIR)/pdn.odb
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp | $(FLOW_DIR)/scan.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/place.log flow/place.tcl
 
-$(FLOW_DIR)/repair.odb: $(FLOW_DIR)/repair.stamp | $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/stitch.stamp | $(FLOW_DIR)/place.odb
+	$(FLOW_OPENROAD) -log $(FLOW_DIR)/stitch.log flow/stitch.tcl
+
+$(FLOW_DIR)/repair.odb: $(FLOW_DIR)/repair.stamp | $(FLOW_DIR)/stitch.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/repair.log flow/repair.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/report.log flow/report.tcl || { rm -f $@; exit 1; }
+
+$(FLOW_DIR)/cts_built.odb: $(FLOW_DIR)/cts_built.stamp | $(FLOW_DIR)/repair.odb
+	$(FLOW_OPENROAD) -log $(FLOW_DIR)/cts_built.log flow/cts.tcl
+
+$(FLOW_DIR)/cts_tree.odb: $(FLOW_DIR)/cts_tree.stamp | $(FLOW_DIR)/cts_built.odb
+	$(FLOW_OPENROAD) -log $(FLOW_DIR)/cts_tree.log flow/cts_pad.tcl
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp | $(FLOW_DIR)/cts_tree.odb
+	$(FLOW_OPENROAD) -log $(FLOW_DIR)/cts.log flow/cts_repair.tcl
+
+$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.stamp | $(FLOW_DIR)/cts.odb
+	$(FLOW_OPENROAD) -log $(FLOW_DIR)/groute.log flow/groute.tcl
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/groute.odb
+	$(FLOW_OPENROAD) -log $(FLOW_DIR)/route.log flow/droute.tcl
 
 # CHECKS
 check-floorplan: $(FLOW_DIR)/place.odb

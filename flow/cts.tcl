@@ -1,0 +1,324 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_db $flow_dir/repair.odb
+flow_read_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+
+# Clock wires run on the upper layers; the platform's default estimate is that of the thin lower ones.
+set_wire_rc -clock -layer $clock_estimate_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACRO CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, clocked well ahead of their registers; their clock pins
+# leave the nets now and hang on the register tree of the same branch once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is open"
+    }
+    lappend macro_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "macro clock pins held off the tree: [llength $macro_clocks]"
+
+# HUB AND ROOTS
+# The hub net joins the core root mux to the five gates, which stand within a few microns of each other; the fab root
+# mux drives its domain's branch alone.
+proc find_instance {pattern master_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [string match $master_pattern [[$inst getMaster] getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one instance for $pattern, found [llength $found]"
+  }
+  return [[ord::get_db_block] findInst [lindex $found 0]]
+}
+
+set branch_gates {}
+foreach region $core_regions {
+  dict set branch_gates $region [find_instance "*u_gate_$region.*" ICG*]
+}
+set fab_mux [find_instance "*u_mux_fab.*" AO22*]
+set core_mux [find_instance "*u_mux_core.*" AO22*]
+set hub_net [[$core_mux findITerm Y] getNet]
+foreach region $core_regions {
+  if {[[[dict get $branch_gates $region] findITerm CLK] getNet] ne $hub_net} {
+    error "gate of region $region is not on the hub net [$hub_net getName]"
+  }
+}
+
+# HUB DRIVER
+# One SLVT trunk buffer beside the root mux drives the hub net, so the five gates see a sharp edge.
+lassign [$core_mux getLocation] x y
+insert_buffer -net [$hub_net getName] -buffer_cell $trunk_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+  -buffer_name clock_hub_driver -net_name clock_hub_input
+set hub_net [[[dict get $branch_gates [lindex $core_regions 0]] findITerm CLK] getNet]
+foreach region $core_regions {
+  if {[[[dict get $branch_gates $region] findITerm CLK] getNet] ne $hub_net} {
+    error "gate of region $region left the hub net"
+  }
+}
+
+# REPAIR BUFFERS ON CLOCK NETS
+# Repair before the tree took the gated clocks for long data nets and buffered some of them; those buffers go, so
+# that each gate sees its registers and the tree builder sees the whole branch.
+proc clock_net_buffers {nets} {
+  set found {}
+  set pending $nets
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match BUF* $master_name]} {
+        lappend found $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master_name]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set removed 0
+foreach inst [clock_net_buffers [list $hub_net [[$fab_mux findITerm Y] getNet]]] {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  if {[llength [$output_net getBTerms]]} {
+    error "clock buffer [$inst getName] drives a port"
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr removed
+}
+puts "repair buffers removed from clock nets: $removed"
+
+# FINE-GRAINED GATES
+# A gated register should sit one gate, not one gate and a tree, below its branch. A gate with more registers than
+# one gate can drive is cloned, each copy on the same enables, and each copy takes the registers nearest to it.
+proc sink_terms {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+}
+
+# Recursive bisection across the wider side of the group's box, in proportion to the groups on each side.
+proc bisect_terms {terms count} {
+  if {$count <= 1} {
+    return [list $terms]
+  }
+  set xs [lmap iterm $terms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $terms {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered [lmap entry [lsort -integer -index 0 [lmap iterm $terms {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]] {lindex $entry 1}]
+  set low_count [expr {$count / 2}]
+  set split [expr {[llength $ordered] * $low_count / $count}]
+  return [concat [bisect_terms [lrange $ordered 0 [expr {$split - 1}]] $low_count] \
+    [bisect_terms [lrange $ordered $split end] [expr {$count - $low_count}]]]
+}
+
+set cloned 0
+set largest_group [lindex $fine_gate_sizes end-1]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]] || [string match *u_gate_* [$inst getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks [sink_terms $gated]
+  set count [expr {int(ceil([llength $sinks] / double($clone_group)))}]
+  if {[llength $sinks] <= $largest_group} continue
+  # The registers are cut into compact groups of near equal size; each group but the first gets a copy of the gate.
+  set groups [bisect_terms $sinks $count]
+  for {set group 1} {$group < $count} {incr group} {
+    set members_list [lindex $groups $group]
+    set copy [odb::dbInst_create $block $master "[$inst getName]_copy$group"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$gated getName]_copy$group"]
+    [$copy findITerm GCLK] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members_list {
+      $iterm disconnect
+      $iterm connect $copy_net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set members [llength $members_list]
+    $copy setLocation [expr {$sum_x / $members}] [expr {$sum_y / $members}]
+    $copy setPlacementStatus PLACED
+    incr cloned
+  }
+}
+puts "fine-grained gate copies: $cloned"
+set sized 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![string match ICG* $master_name] || [string match *u_gate_* [$inst getName]]} continue
+  set sinks [llength [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : 1}}]]
+  foreach {limit size} $fine_gate_sizes {
+    if {$sinks <= $limit} {
+      regsub {^ICGx[0-9p]+_} $master_name "${size}_" new_name
+      if {$new_name ne $master_name} {
+        $inst swapMaster [[ord::get_db] findMaster $new_name]
+        incr sized
+      }
+      break
+    }
+  }
+}
+puts "fine-grained gates resized to drive their registers: $sized"
+
+# BRANCH ROOTS
+# Each hub gate's output, and the fab root mux's, heads one branch; the tree builder grows each branch from there, and
+# its top levels run as the branch's spine from the hub to the centre of the branch's sinks.
+set tap_nets {}
+foreach region $core_regions {
+  lappend tap_nets [[[dict get $branch_gates $region] findITerm GCLK] getNet]
+}
+lappend tap_nets [[$fab_mux findITerm Y] getNet]
+
+# LEAF TREES
+# The tree builder grows a tree on each branch root and on the output of every fine-grained gate below it; the hub
+# net is not buffered, so the five gates stay on one net.
+set leaf_nets [lmap net $tap_nets {$net getName}]
+set pending $tap_nets
+set direct 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks [llength [lmap it [$gated getITerms] {expr {[$it isOutputSignal] ? [continue] : 1}}]]
+    if {$sinks <= [lindex $fine_gate_sizes end-1]} {
+      incr direct
+      continue
+    }
+    if {[$gated getName] ni $leaf_nets} {
+      lappend leaf_nets [$gated getName]
+      lappend pending $gated
+    }
+  }
+}
+puts "fine-grained gates driving their registers directly: $direct"
+puts "tree builder nets: [llength $leaf_nets]"
+clock_tree_synthesis -clk_nets $leaf_nets -root_buf $tree_root_buffer -buf_list $tree_buffers \
+  -sink_clustering_enable -repair_clock_nets
+
+# BRANCH DRIVERS
+# A strong SLVT buffer beside each hub gate, and beside the fab root mux, drives the wire to the root of its branch.
+foreach net $tap_nets {
+  set head [[$net getFirstOutput] getInst]
+  lassign [$head getLocation] x y
+  set name [string map {clk_ ""} [$net getName]]
+  insert_buffer -net [$net getName] -buffer_cell $trunk_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_branch_driver_$name -net_name clock_branch_$name
+}
+
+# SPINES
+# The branch roots and the first two levels below each of them carry twice the width and spacing on every clock layer.
+create_ndr -name clock_spine -width [list [join $clock_layers :] *2] -spacing [list [join $clock_layers :] *2]
+set spine_nets {}
+foreach net $tap_nets {
+  lappend spine_nets [$net getName]
+  set level_nets [list $net]
+  for {set level 0} {$level < $spine_levels} {incr level} {
+    set next {}
+    foreach level_net $level_nets {
+      foreach iterm [$level_net getITerms] {
+        if {[$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+        set child [[[$iterm getInst] findITerm Y] getNet]
+        lappend next $child
+        lappend spine_nets [$child getName]
+      }
+    }
+    set level_nets $next
+  }
+}
+foreach name $spine_nets {
+  assign_ndr -ndr clock_spine -net $name
+}
+puts "spine nets with the double rule: [llength $spine_nets]"
+
+# MACRO CLOCK PINS ON THE REGISTER TREE
+# Each macro clock pin joins the leaf net of its own branch whose driver stands nearest to it.
+proc leaf_nets_below {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_register 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+        set output [lindex [lmap it [[$iterm getInst] getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}] 0]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[$master isSequential]} {
+        set drives_register 1
+      }
+    }
+    if {$drives_register} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+foreach entry $macro_clocks {
+  lassign $entry iterm net_name
+  set source [$block findNet $net_name]
+  set leaves [leaf_nets_below $source]
+  if {![llength $leaves]} {
+    error "no register leaf below $net_name for [[$iterm getInst] getName]"
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "macro clock %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# The ring columns and the hub were placed FIRM in the floorplan; resized gates among them need room, so their
+# neighbours may move by a site or two now.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+check_placement -verbose
+global_connect
+flow_check_supplies
+flow_write_db cts_built

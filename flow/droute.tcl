@@ -1,0 +1,29 @@
+set ::flow_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+read_db $flow_dir/groute.odb
+set ::clock_tree_built 1
+flow_read_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# DETAILED ROUTE
+# The router starts from the global routes that the stage before wrote; its rule report stays with the stage.
+read_guides $flow_dir/groute.guide
+detailed_route -output_drc $flow_dir/droute_drc.rpt -output_maze $flow_dir/droute_maze.log \
+  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+  -drc_report_iter_step 5 -verbose 1
+
+# ANTENNAS
+# Each repair costs another detailed route, so it runs only where the check finds a violation.
+set rounds 0
+while {[check_antennas] && $rounds < $antenna_rounds} {
+  repair_antennas
+  detailed_route -output_drc $flow_dir/droute_drc.rpt -output_maze $flow_dir/droute_maze.log \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] -verbose 1
+  incr rounds
+}
+
+# CHECKS
+global_connect
+flow_check_supplies
+flow_write_db route

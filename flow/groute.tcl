@@ -1,0 +1,46 @@
+set ::flow_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+read_db $flow_dir/cts.odb
+set ::clock_tree_built 1
+flow_read_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+
+# GLOBAL ROUTE
+# Signals on M2 to M7 and clocks on M4 to M7; every layer keeps a quarter of its tracks for the detailed router.
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $flow_dir/groute_congestion.rpt -verbose
+
+# REPAIR WITH ROUTED WIRES
+# Slew, setup and hold are repaired once more with the global routes' parasitics; the moved cells are routed again.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_timing.rpt
+
+# ANTENNAS
+repair_antennas -iterations 3
+check_placement -verbose
+check_antennas
+
+# CHECKS
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts "corner $corner:"
+  report_worst_slack -max -corner $corner
+  report_worst_slack -min -corner $corner
+}
+report_tns
+global_connect
+flow_check_supplies
+write_guides $flow_dir/groute.guide
+flow_write_db groute

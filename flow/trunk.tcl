@@ -1,0 +1,124 @@
+# CLOCK TRUNK MEASURES
+# Shared by the clock tree stage and the trunk report: the sinks of each branch, their clock arrivals and the
+# registers at ports. Arrivals are the timer's latest rising arrival in ps, with the loaded corner and derates.
+
+# The hub gates, the fab root mux and the branch each heads.
+proc trunk_branch_heads {} {
+  set heads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {u_gate_(\w+)\.} $name -> region] && [string match ICG* $master]} {
+      dict set heads $region $inst
+    } elseif {[string match *u_mux_fab.* $name] && [string match AO22* $master]} {
+      dict set heads fab $inst
+    }
+  }
+  if {[dict size $heads] != 6} {
+    error "expected five hub gates and the fab root mux, found [dict keys $heads]"
+  }
+  return $heads
+}
+
+# The output net of a head or tree cell.
+proc trunk_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Clock pins of the registers and macros below a net, through buffers, inverters and fine-grained gates; the tree
+# builder's dummy loads (CKINVDC) end there.
+proc trunk_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set master_name [$master getName]
+      if {[regexp {^(BUF|INV|ICG|CKINV)} $master_name]} {
+        set output [trunk_output_net $inst]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[$master isBlock] || [$master isSequential]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      } else {
+        error "clock net [$current getName] reaches [$inst getName] ($master_name), which is neither tree cell nor sink"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc trunk_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  if {$pin eq ""} {
+    error "no pin $pin_name"
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e6} {
+    error "no clock arrival at $pin_name"
+  }
+  return $arrival
+}
+
+# Branch name -> list of {pin arrival}.
+proc trunk_branch_arrivals {} {
+  set arrivals {}
+  dict for {branch head} [trunk_branch_heads] {
+    set entries {}
+    foreach pin [trunk_sinks [trunk_output_net $head]] {
+      lappend entries [list $pin [trunk_arrival $pin]]
+    }
+    dict set arrivals $branch $entries
+  }
+  return $arrivals
+}
+
+proc trunk_mean {entries} {
+  set sum 0.0
+  foreach entry $entries {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  return [expr {$sum / max(1, [llength $entries])}]
+}
+
+proc trunk_spread {entries} {
+  set values [lmap entry $entries {lindex $entry 1}]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Registers whose data comes from or goes to a port of the given list, as clock pin names; macros are left out. The
+# timer's worst path to each endpoint from the inputs, and up to four paths to each output, name them.
+proc trunk_port_registers {ports} {
+  set registers {}
+  set inputs [get_ports $ports -filter "direction == input"]
+  set outputs [get_ports $ports -filter "direction == output"]
+  set pins {}
+  if {[llength $inputs]} {
+    foreach path_end [find_timing_paths -from $inputs -group_path_count 1000000 -endpoint_path_count 1] {
+      lappend pins [[$path_end path] pin]
+    }
+  }
+  if {[llength $outputs]} {
+    foreach path_end [find_timing_paths -to $outputs -group_path_count 1000000 -endpoint_path_count 4] {
+      lappend pins [[[$path_end path] start_path] pin]
+    }
+  }
+  foreach pin $pins {
+    set inst [get_cells -quiet -of_objects $pin]
+    if {$inst eq ""} continue
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {$clock_pin eq ""} continue
+    lappend registers [get_full_name $clock_pin]
+  }
+  return [lsort -unique $registers]
+}
