@@ -12,7 +12,11 @@ set reset_inputs [get_ports {core_rst_n fab_rst_n}]
 # DRIVERS AND LOADS
 # Neighbours drive each input, clocks too, from a BUFx2 and load each output with one register input and about 20 um
 # of wire.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing models are written without these drivers, because write_timing_model counts a port's driver into
+# the block's arcs and the top counts its own driver again.
+if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # OCV

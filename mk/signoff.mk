@@ -1,0 +1,51 @@
+# SIGN-OFF
+# `make signoff` builds the routed block, its GDS and views, runs the sign-off command whole and then the project's own
+# checks. An own check that misses its target is open, not failed, while signoff/pending lists its key (a key
+# without a colon); any other miss fails the target.
+SIGNOFF_OUT ?= $(BUILD)/signoff/erquy_dpe
+TRUNK_CORNERS = slow typical fast
+OWN_CHECKS = trunk power cells xcheck scan
+
+.PHONY: signoff signoff-command trunk-report own-checks
+
+# TRUNK REPORT
+# One session for each corner on the routed database, with the block's extracted parasitics.
+trunk-report: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/erquy_dpe.spef
+	mkdir -p $(CHECK_DIR)/trunk
+	@failed=0; \
+	for corner in $(TRUNK_CORNERS); do \
+		TRUNK_DB=$(FLOW_DIR)/6_final.odb TRUNK_CORNER=$$corner TRUNK_SPEF=$(VIEWS_DIR)/erquy_dpe.spef \
+		TRUNK_FIGURES=$(CHECK_DIR)/trunk_$$corner.figures FLOW_DIR=$(FLOW_DIR) \
+		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/trunk_report.tcl \
+			> $(CHECK_DIR)/trunk/$$corner.log 2>&1 || failed=1; \
+		grep -E '^(gate|branch|domain|TRUNK)' $(CHECK_DIR)/trunk/$$corner.log; \
+		grep -q '^TRUNK PASS' $(CHECK_DIR)/trunk/$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+signoff-command: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/erquy_dpe.log; \
+	exit $${PIPESTATUS[0]}
+
+# Each own check runs even when one before it fails; the verdict reads signoff/pending.
+own-checks: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds views
+	@mkdir -p $(CHECK_DIR); \
+	failed=0; \
+	for check in $(OWN_CHECKS); do \
+		target=$$( [ $$check = trunk ] && echo trunk-report || echo check-$$( [ $$check = xcheck ] && echo x || echo $$check ) ); \
+		if $(MAKE) --no-print-directory $$target; then \
+			echo "OWN CHECK PASS: $$check"; \
+		elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then \
+			echo "OWN CHECK OPEN: $$check (signoff/pending)"; \
+		else \
+			echo "OWN CHECK FAIL: $$check"; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -1,0 +1,60 @@
+# FINAL STAGE, GDS AND HAND-OFF VIEWS
+VIEWS_DIR ?= build/views
+VIEW_MODES = func shift
+VIEW_CORNERS = ss tt ff
+VIEW_OPENROAD = VIEWS_DIR=$(VIEWS_DIR) $(FLOW_OPENROAD)
+VIEW_LIBERTY = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/erquy_dpe_$(mode)_%.lib))
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/erquy_dpe,.gds .lef .v _physical.v .spef $(VIEW_MODES:%=_%.sdc)) $(VIEW_LIBERTY)
+
+.PHONY: final gds views
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
+views: $(VIEW_FILES)
+
+# STAMPS
+# The routed database is hashed itself, so this stage follows whatever rule builds it.
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.odb FORCE
+	$(call flow_stamp,$(FLOW_DIR)/route.odb flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),)
+
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.stamp FORCE
+	$(call flow_stamp,flow/gds.py,$<)
+
+$(VIEWS_DIR)/views.stamp: $(FLOW_DIR)/final.stamp FORCE
+	$(call flow_stamp,flow/parasitics.tcl flow/abstract.tcl flow/mode_sdc.tcl flow/timing_model.tcl flow/held_enables.tcl $(VIEW_MODES:%=constraints/%.sdc),$<)
+
+# FINAL
+# The DEF, both netlists and the SDC are written ahead of the database.
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
+	$(FLOW_OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final_physical.v $(FLOW_DIR)/6_final.sdc: $(FLOW_DIR)/6_final.odb
+
+# GDS
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.stamp | $(FLOW_DIR)/6_final.def
+	klayout -b -r flow/gds.py -rd def_file=$(FLOW_DIR)/6_final.def -rd gds_file=$@ 2>&1 | tee $(FLOW_DIR)/gds.log; exit $${PIPESTATUS[0]}
+
+# VIEWS
+$(VIEWS_DIR)/erquy_dpe.spef: $(VIEWS_DIR)/views.stamp | $(FLOW_DIR)/6_final.odb
+	$(VIEW_OPENROAD) -log $(VIEWS_DIR)/parasitics.log flow/parasitics.tcl
+
+$(VIEWS_DIR)/erquy_dpe.lef: $(VIEWS_DIR)/views.stamp | $(FLOW_DIR)/6_final.odb
+	$(VIEW_OPENROAD) -log $(VIEWS_DIR)/abstract.log flow/abstract.tcl
+
+$(VIEWS_DIR)/erquy_dpe_%.sdc: $(VIEWS_DIR)/views.stamp $(VIEWS_DIR)/erquy_dpe.spef
+	VIEW_MODE=$* $(VIEW_OPENROAD) -log $(VIEWS_DIR)/$*_sdc.log flow/mode_sdc.tcl
+
+# Each Liberty file is named by mode and corner, as in erquy_dpe_func_ss.lib.
+$(VIEWS_DIR)/erquy_dpe_%.lib: $(VIEWS_DIR)/views.stamp $(VIEWS_DIR)/erquy_dpe.spef
+	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) $(VIEW_OPENROAD) -log $(VIEWS_DIR)/$*.log flow/timing_model.tcl
+
+$(VIEWS_DIR)/erquy_dpe.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/erquy_dpe.v: $(FLOW_DIR)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/erquy_dpe_physical.v: $(FLOW_DIR)/6_final_physical.v
+	@mkdir -p $(@D)
+	cp $< $@
