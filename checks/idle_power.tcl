@@ -8,8 +8,8 @@ set figures_path $::env(POWER_FIGURES)
 
 # LIMITS
 # From the requirements, Targets: standard-cell power with all regions gated and the ring idle at most 20% of full
-# load. Below 90% of the registers annotated from simulation the figure rests on guessed activity, so it is no
-# measurement.
+# load. A regional gate that the netlist keeps open in the idle window breaks that condition, and fails too. Below
+# 90% of the registers annotated from simulation the figure rests on guessed activity, so it is no measurement.
 set idle_limit_pct 20.0
 set register_match_floor_pct 90.0
 
@@ -19,7 +19,12 @@ proc fail {message} {
 }
 
 # DATABASE AND PARASITICS
-foreach path [list $database ${activity_prefix}full.activity ${activity_prefix}idle.activity] {
+# An empty parasitics path asks for placement estimates, for a database before routing.
+set input_files [list $database ${activity_prefix}full.activity ${activity_prefix}idle.activity]
+if {$spef ne ""} {
+  lappend input_files $spef
+}
+foreach path $input_files {
   if {![file exists $path]} {
     fail "no file $path"
   }
@@ -27,12 +32,7 @@ foreach path [list $database ${activity_prefix}full.activity ${activity_prefix}i
 read_db $database
 set ::clock_tree_built 1
 read_sdc $flow_root/constraints/func.sdc
-
-# An empty parasitics path asks for placement estimates, for a database before routing.
 if {$spef ne ""} {
-  if {![file exists $spef]} {
-    fail "no parasitics $spef"
-  }
   read_spef $spef
 } else {
   puts "POWER NOTE: no parasitics file, wires estimated from placement"
@@ -44,9 +44,9 @@ if {$spef ne ""} {
 # PINS TO ANNOTATE
 # A register keeps its RTL name with a synthesis suffix, as in u_merge.prefetch_tag_q[4]$_DFFE_PP_; its output takes
 # that bit's activity, inverted in duty on QN. A cell or macro placed by name in the RTL (root clock multiplexers,
-# SRAM and regfile macros) takes the activity of its output port. Clock gates are left to propagate from their
-# enables, so a gate that the netlist holds open shows as open. Everything else propagates from these pins and the
-# input ports.
+# SRAM and regfile macros) takes the activity of its output port. Tie cells hold their value. Clock gates are left
+# to propagate from their enables, so a gate that the netlist holds open shows as open. Everything else propagates
+# from these pins and the input ports.
 proc rtl_name {name} {
   return [string map {\\ {}} $name]
 }
@@ -92,6 +92,10 @@ proc annotate {window} {
   set unmatched {}
   foreach target $targets {
     lassign $target pin key invert is_register
+    # A one-bit vector keeps its index in simulation and loses it in synthesis.
+    if {![dict exists $activity $key] && [dict exists $activity ${key}\[0\]]} {
+      set key ${key}\[0\]
+    }
     if {![dict exists $activity $key]} {
       if {$is_register} {
         lappend unmatched $key
@@ -107,6 +111,13 @@ proc annotate {window} {
     if {$is_register} {
       incr registers_matched
     }
+  }
+  # A tie cell has no input, so the tool would seed it with the default input activity.
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~TIEHI*"] -filter "direction==output"] {
+    set_power_activity -pins $pin -density 0 -duty 1
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~TIELO*"] -filter "direction==output"] {
+    set_power_activity -pins $pin -density 0 -duty 0
   }
   set inputs 0
   foreach port [all_inputs -no_clocks] {
@@ -129,6 +140,12 @@ proc standard_cell_mw {} {
   return [expr {($total - $macro - $pad) * 1e3}]
 }
 
+# The idle window is measured with every regional gate closed; the always-on branch stays open.
+set regional_gates {}
+foreach region {tx rx reorder merge} {
+  lappend regional_gates u_clock_ctrl.u_gate_$region.u_icg
+}
+set open_gates {}
 set results {}
 foreach window {full idle} {
   lassign [annotate $window] matched registers_matched inputs unmatched
@@ -141,6 +158,16 @@ foreach window {full idle} {
   if {$match_pct < $register_match_floor_pct} {
     fail [format "only %.1f%% of the registers matched a simulated bit, against a floor of %.0f%%" \
       $match_pct $register_match_floor_pct]
+  }
+  foreach gate [get_cells u_clock_ctrl.u_gate_*.u_icg] {
+    set enable [get_property [get_pins -of_objects $gate -filter "lib_pin_name==ENA"] activity]
+    set gated [get_property [get_pins -of_objects $gate -filter "lib_pin_name==GCLK"] activity]
+    set gate_name [get_full_name $gate]
+    puts [format "POWER %s window: %s enable duty %.3f, gated clock %.3g transitions/s" $window \
+      $gate_name [lindex $enable 1] [lindex $gated 0]]
+    if {$window eq "idle" && $gate_name in $regional_gates && [lindex $gated 0] > 0.0} {
+      lappend open_gates $gate_name
+    }
   }
   report_activity_annotation
   report_power
@@ -163,7 +190,17 @@ puts $figures [format "register_match_pct %.1f" [dict get $results full_match_pc
 close $figures
 puts [format "POWER standard cells: idle %.3f mW, full load %.3f mW, idle %.1f%% of full load (limit %.0f%%)" \
   $idle_mw $full_mw $idle_pct $idle_limit_pct]
+set failures {}
+if {[llength $open_gates]} {
+  lappend failures "regional gates pass their clock in the idle window: $open_gates"
+}
 if {$idle_pct > $idle_limit_pct} {
-  fail [format "idle power is %.1f%% of full load, over the limit of %.0f%%" $idle_pct $idle_limit_pct]
+  lappend failures [format "idle power is %.1f%% of full load, over the limit of %.0f%%" $idle_pct $idle_limit_pct]
+}
+foreach failure $failures {
+  puts "POWER FAIL: $failure"
+}
+if {[llength $failures]} {
+  exit 1
 }
 puts "POWER PASS"

@@ -70,4 +70,4 @@ check-power: $(CHECK_POWER_BINARY)
 		--out $(CHECK_POWER_DIR)/
 	FLOW_DIR=$(FLOW_DIR) POWER_DB=$(CHECK_POWER_DB) POWER_SPEF=$(CHECK_POWER_SPEF) \
 		POWER_ACTIVITY=$(CHECK_POWER_DIR)/ POWER_FIGURES=$(CHECK_DIR)/power.figures \
-		openroad -no_init -no_splash -threads 2 -exit -log $(CHECK_POWER_DIR)/power.log checks/idle_power.tcl
+		openroad -no_init -no_splash -threads 1 -exit -log $(CHECK_POWER_DIR)/power.log checks/idle_power.tcl
