@@ -13,12 +13,13 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: signoff-function signoff-early ci
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 signoff-early: repair
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/repair.odb
 
 # CI
-# The function checks and the flow run side by side; the flow's own stages stay in sequence.
+# The function checks, coverage among them since RTL freeze, and the flow up to placement run side by side; the
+# flow's own stages stay in sequence.
 ci:
-	$(MAKE) -j 3 model-test signoff-function check-floorplan signoff-early
+	$(MAKE) -j 4 model-test signoff-function check-x check-floorplan signoff-early

@@ -34,11 +34,9 @@ check_antennas
 
 # CHECKS
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  puts "corner $corner:"
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
-}
+# Setup is worst at the slow corner and hold at the fast one, so the worst of both corners reads each.
+report_worst_slack -max
+report_worst_slack -min
 report_tns
 global_connect
 flow_check_supplies
