@@ -113,7 +113,8 @@ puts "repair buffers removed from clock nets: $removed"
 
 # FINE-GRAINED GATES
 # A gated register should sit one gate, not one gate and a tree, below its branch. A gate with more registers than
-# one gate can drive is cloned, each copy on the same enables, and each copy takes the registers nearest to it.
+# one gate can drive, or with registers spread wider than a short net, is copied, each copy on the same enables,
+# and each copy takes the registers nearest to it.
 proc sink_terms {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
 }
@@ -140,8 +141,12 @@ foreach inst [$block getInsts] {
   if {![string match ICG* [$master getName]] || [string match *u_gate_* [$inst getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
   set sinks [sink_terms $gated]
-  set count [expr {int(ceil([llength $sinks] / double($clone_group)))}]
-  if {[llength $sinks] <= $largest_group} continue
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set count [expr {max(int(ceil([llength $sinks] / double($clone_group))), int(ceil($span / $clone_span)))}]
+  set count [expr {min($count, [llength $sinks])}]
+  if {$count <= 1} continue
   # The registers are cut into compact groups of near equal size; each group but the first gets a copy of the gate.
   set groups [bisect_terms $sinks $count]
   for {set group 1} {$group < $count} {incr group} {
@@ -259,8 +264,31 @@ foreach name $spine_nets {
 }
 puts "spine nets with the double rule: [llength $spine_nets]"
 
+# A point inside a macro, or within 3 um of one, moves to the nearest point outside.
+proc outside_macros {x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin [expr {round(3.0 * $dbu)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x_low [expr {[$box xMin] - $margin}]
+    set x_high [expr {[$box xMax] + $margin}]
+    set y_low [expr {[$box yMin] - $margin}]
+    set y_high [expr {[$box yMax] + $margin}]
+    if {$x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} continue
+    set moves [list \
+      [list [expr {$x - $x_low}] $x_low $y] \
+      [list [expr {$x_high - $x}] $x_high $y] \
+      [list [expr {$y - $y_low}] $x $y_low] \
+      [list [expr {$y_high - $y}] $x $y_high]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
 # MACRO CLOCK PINS ON THE REGISTER TREE
-# Each macro clock pin joins the leaf net of its own branch whose driver stands nearest to it.
+# A macro clock pin behind a fine-grained gate gets a copy of that gate of its own beside the pin, so that it is
+# clocked like the gate's registers; any other joins the leaf net of its own branch whose driver stands nearest.
 proc leaf_nets_below {net} {
   set leaves {}
   set pending [list $net]
@@ -287,9 +315,27 @@ proc leaf_nets_below {net} {
   return $leaves
 }
 
+set macro_copies 0
 foreach entry $macro_clocks {
   lassign $entry iterm net_name
   set source [$block findNet $net_name]
+  set head [[$source getFirstOutput] getInst]
+  if {[string match ICG* [[$head getMaster] getName]] && ![string match *u_gate_* [$head getName]]} {
+    incr macro_copies
+    set copy [odb::dbInst_create $block [$head getMaster] "[$head getName]_macro$macro_copies"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$head findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "${net_name}_macro$macro_copies"]
+    [$copy findITerm GCLK] connect $copy_net
+    $iterm connect $copy_net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [outside_macros [expr {round($pin_x)}] [expr {round($pin_y)}]] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on a copy of [$head getName]"
+    continue
+  }
   set leaves [leaf_nets_below $source]
   if {![llength $leaves]} {
     error "no register leaf below $net_name for [[$iterm getInst] getName]"

@@ -10,6 +10,18 @@ set_dont_use $dont_use_cells
 # GLOBAL ROUTE
 # Signals on M2 to M7 and clocks on M4 to M7; every layer keeps a quarter of its tracks for the detailed router.
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+
+# The ring's 529 bits a side enter at the west and east edges on M4 and M6, one track each, 34 um high; at the
+# stock reserve the first gcells there overflowed by up to 3 tracks (run route_first). The strips along those two
+# edges keep all their horizontal tracks.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set strip_top [expr {($core_margin + $south_band_height) }]
+set die_right [expr {[$die xMax] / double($dbu)}]
+foreach layer {M2 M4 M6} {
+  set_global_routing_region_adjustment [list 0 0 $ring_edge_strip $strip_top] -layer $layer -adjustment 0
+  set_global_routing_region_adjustment [list [expr {$die_right - $ring_edge_strip}] 0 $die_right $strip_top] -layer $layer -adjustment 0
+}
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $flow_dir/groute_congestion.rpt -verbose
 

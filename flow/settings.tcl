@@ -51,10 +51,12 @@ set clock_layers {M4 M7}
 set clock_estimate_layer M5
 set spine_levels 2
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-# Fine-grained gates with up to 16, 32 or 48 registers take these sizes and drive them directly.
-set fine_gate_sizes {16 ICGx2 32 ICGx4 48 ICGx5}
-# A gate with more registers than that is copied, one copy for each clone_group registers.
-set clone_group 40
+# Fine-grained gates with up to 8, 16 or 24 registers take these sizes and drive them directly.
+set fine_gate_sizes {8 ICGx2 16 ICGx4 24 ICGx5}
+# A gate with more registers than that, or whose registers span more than clone_span um (half the perimeter of
+# their box), is copied, so that no copy has more than clone_group registers or a wider span.
+set clone_group 16
+set clone_span 25.0
 set pad_buffer BUFx4_ASAP7_75t_SL
 set pad_tolerance 15.0
 set register_pad_buffer BUFx12f_ASAP7_75t_SL
@@ -70,6 +72,7 @@ set hold_margin 10
 
 # ROUTING
 set routing_adjustment 0.25
+set ring_edge_strip 8.0
 set antenna_rounds 3
 
 # PLACEMENT AND REPAIR
