@@ -90,6 +90,8 @@ Clocking
 
 core_clk enters at the north centre. A root mux selects scan_clk when scan_mode is 1, and one trunk buffer drives the hub, where the four regional gates (transmit, receive, reorder, merge) and the always-on driver, itself an ICG with its enable tied high, share one net. Their clock arrivals therefore match within the 20 ps target by construction. From each gate a spine runs to its region and the tree builder grows the leaf tree there.
 
+As built (flow/cts.tcl and flow/cts_pad.tcl): a BUFx16f SLVT trunk buffer beside the root mux drives the hub net, and another beside each hub gate (and beside the fab root mux) drives the wire to its branch. The tree builder grows each branch from there, and the branch's top two levels are its spine, with twice the width and spacing. The tree builder skips any net that a buffer already drives, so spines built from separate buffers ahead of it were left unbuilt (run ``cts_spines``). Each fine-grained gate drives its registers itself, sized to their number and copied where it has more than one copy can drive, so that a gated register sits one gate below its branch and not a gate and a second tree. SRAM clock pins leave their nets before the tree and are hung on the register tree after it. Padding buffers then bring each branch's register tree to the mean of its gated registers, and each branch to the latest branch's mean. The trunk report (flow/trunk_report.tcl) measures the result against the budget below at SS, TT and FF.
+
 ================  ================  =========================================
 Budget at SS      Plan              Limit
 ================  ================  =========================================

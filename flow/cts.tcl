@@ -288,7 +288,7 @@ proc outside_macros {x y} {
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
 # A macro clock pin behind a fine-grained gate gets a copy of that gate of its own beside the pin, so that it is
-# clocked like the gate's registers; any other joins the leaf net of its own branch whose driver stands nearest.
+# clocked like the gate's registers; any other gets a leaf buffer of its own.
 proc leaf_nets_below {net} {
   set leaves {}
   set pending [list $net]
@@ -336,9 +336,16 @@ foreach entry $macro_clocks {
     puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on a copy of [$head getName]"
     continue
   }
-  set leaves [leaf_nets_below $source]
+  # An ungated pin gets a leaf buffer of its own beside it, on the input net of the nearest leaf buffer of its
+  # branch's register tree, so that it is clocked like that buffer's registers.
+  set leaves {}
+  foreach leaf [leaf_nets_below $source] {
+    if {[string match BUF* [[[[$leaf getFirstOutput] getInst] getMaster] getName]]} {
+      lappend leaves $leaf
+    }
+  }
   if {![llength $leaves]} {
-    error "no register leaf below $net_name for [[$iterm getInst] getName]"
+    error "no buffered register leaf below $net_name for [[$iterm getInst] getName]"
   }
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
@@ -352,8 +359,18 @@ foreach entry $macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "macro clock %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  incr macro_copies
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clock_macro_leaf_$macro_copies"]
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set buffer_net [odb::dbNet_create $block "clock_macro_leaf_$macro_copies"]
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  lassign [outside_macros [expr {round($pin_x)}] [expr {round($pin_y)}]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "macro clock %s/%s on a leaf buffer beside it, fed like %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # The ring columns and the hub were placed FIRM in the floorplan; resized gates among them need room, so their

@@ -72,7 +72,7 @@ set hold_margin 10
 
 # ROUTING
 set routing_adjustment 0.25
-set ring_edge_strip 8.0
+set ring_layer_adjustment 0.05
 set antenna_rounds 3
 
 # PLACEMENT AND REPAIR

@@ -96,7 +96,8 @@ proc trunk_spread {entries} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Registers whose data comes from or goes to a port of the given list, as clock pin names; macros are left out. The
+# Registers whose data comes from or goes to a port of the given list, as clock pin names; macros and clock gates
+# are left out. The
 # timer's worst path to each endpoint from the inputs, and up to four paths to each output, name them.
 proc trunk_port_registers {ports} {
   set registers {}
@@ -115,7 +116,7 @@ proc trunk_port_registers {ports} {
   }
   foreach pin $pins {
     set inst [get_cells -quiet -of_objects $pin]
-    if {$inst eq ""} continue
+    if {$inst eq "" || [string match ICG* [get_property $inst ref_name]]} continue
     set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
     if {$clock_pin eq ""} continue
     lappend registers [get_full_name $clock_pin]
