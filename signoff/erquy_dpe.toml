@@ -42,6 +42,14 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# In functional mode the chains' ends sit on functional flops, so the scan ports keep the command and ring ports'
+# budget of 400 ps on their chain's clock.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
 # During scan shift the functional ports keep the scan ports' budget of one fifth of the 10 ns shift cycle.
 [[timing.port]]
 name = ["tx_axis_*", "rx_axis_*", "cmd_*", "cpl_*", "m_axi_*", "csr_*", "ring_in_*", "ring_out_*", "scan_*"]
