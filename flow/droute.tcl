@@ -7,11 +7,12 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # DETAILED ROUTE
-# The router starts from the global routes that the stage before wrote; its rule report stays with the stage.
+# The router starts from the global routes that the stage before wrote; its rule report stays with the stage. Its
+# passes are bounded so that a few stubborn violations end the stage and show in the report.
 read_guides $flow_dir/groute.guide
 detailed_route -output_drc $flow_dir/droute_drc.rpt -output_maze $flow_dir/droute_maze.log \
   -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -droute_end_iter $droute_iterations -verbose 1
 
 # ANTENNAS
 # Each repair costs another detailed route, so it runs only where the check finds a violation.
@@ -19,7 +20,8 @@ set rounds 0
 while {[check_antennas] && $rounds < $antenna_rounds} {
   repair_antennas
   detailed_route -output_drc $flow_dir/droute_drc.rpt -output_maze $flow_dir/droute_maze.log \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] -verbose 1
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+    -droute_end_iter $droute_iterations -verbose 1
   incr rounds
 }
 

@@ -9,7 +9,8 @@ set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
 # Signals on M2 to M7 and clocks on M4 to M7; every layer keeps a quarter of its tracks for the detailed router. Any
-# overflow left is reported here and in the congestion file, and the detailed router takes it on.
+# overflow left is reported here and in the congestion file, and the detailed router takes it on: 15 rounds of
+# congestion repair left 12 gcells over and 30 left 9 (run route_first), so 3 serve.
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 
 # The ring's 529 bits a side enter at the west and east edges on M4 and M6; at the stock reserve on every layer the
@@ -20,7 +21,7 @@ foreach layer {M4 M6} {
   set_global_routing_layer_adjustment $layer $ring_layer_adjustment
 }
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $flow_dir/groute_congestion.rpt -verbose -allow_congestion
+global_route -congestion_iterations 3 -congestion_report_file $flow_dir/groute_congestion.rpt -verbose -allow_congestion
 
 # REPAIR WITH ROUTED WIRES
 # Slew, setup and hold are repaired once more with the global routes' parasitics; the moved cells are routed again.
@@ -31,23 +32,26 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_repair.rpt -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+
+# Hold is repaired after the tree, at placement. Repairing it again here ran single-threaded for over 20 minutes on
+# 4,281 endpoints without finishing its first pass (run route_first), so the rest is left to the ECO on the routed
+# database.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_timing.rpt -allow_congestion
 
 # ANTENNAS
-repair_antennas -iterations 3
+# The kit has no antenna diode cell (GRT-0246), so antennas are only checked here; after it, the router's global
+# routes were gone (EST-0005), so the guides and the database are written first.
+write_guides $flow_dir/groute.guide
 check_placement -verbose
 check_antennas
 
 # CHECKS
-estimate_parasitics -global_routing
 # Setup is worst at the slow corner and hold at the fast one, so the worst of both corners reads each.
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 global_connect
 flow_check_supplies
-write_guides $flow_dir/groute.guide
 flow_write_db groute

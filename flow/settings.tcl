@@ -74,6 +74,7 @@ set hold_margin 10
 set routing_adjustment 0.25
 set ring_layer_adjustment 0.05
 set antenna_rounds 3
+set droute_iterations 40
 
 # PLACEMENT AND REPAIR
 # Besides the platform's bars, no cell without a scan twin and no new clock gate may appear after synthesis.
