@@ -15,15 +15,8 @@ detailed_route -output_drc $flow_dir/droute_drc.rpt -output_maze $flow_dir/drout
   -drc_report_iter_step 5 -droute_end_iter $droute_iterations -verbose 1
 
 # ANTENNAS
-# Each repair costs another detailed route, so it runs only where the check finds a violation.
-set rounds 0
-while {[check_antennas] && $rounds < $antenna_rounds} {
-  repair_antennas
-  detailed_route -output_drc $flow_dir/droute_drc.rpt -output_maze $flow_dir/droute_maze.log \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-    -droute_end_iter $droute_iterations -verbose 1
-  incr rounds
-}
+# The kit has no antenna diode cell, so the routed wires are only checked; a violation shows here and in sign-off.
+check_antennas
 
 # CHECKS
 global_connect

@@ -73,7 +73,6 @@ set hold_margin 10
 # ROUTING
 set routing_adjustment 0.25
 set ring_layer_adjustment 0.05
-set antenna_rounds 3
 set droute_iterations 40
 
 # PLACEMENT AND REPAIR
