@@ -11,7 +11,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # passes are bounded so that a few stubborn violations end the stage and show in the report.
 read_guides $flow_dir/groute.guide
 detailed_route -output_drc $flow_dir/droute_drc.rpt -output_maze $flow_dir/droute_maze.log \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
   -drc_report_iter_step 5 -droute_end_iter $droute_iterations -verbose 1
 
 # ANTENNAS
