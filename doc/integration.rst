@@ -45,6 +45,8 @@ scan_in/out 7:6   south   fab chains
 
 The ring pins alternate M4 and M6, 0.064 um apart, bit 0 at the south and the valid bit above data bit 527. Their exact order and coordinates are in the committed pin-order table ``flow/ring_pins.csv``, which the floorplan script reads, so the neighbours' ends can be drawn to match.
 
+Scan chains are stitched by location after placement, six on core_clk (2,546 or 2,547 scan flops each) and two on fab_clk (1,335 each), in the order of their clock branches. ASAP7's scan flop has only an inverted output, so a value inverts at every flop: a chain of even length gives scan_out what entered at scan_in, and an odd one its complement. In shift mode (scan_mode and scan_en at 1) both domains shift on scan_clk, and every clock gate is open. In functional mode the scan ports keep a 400 ps budget on their chain's clock.
+
 Every port but the ring is registered inside the block, so port budgets are counted from the registers' mean clock arrival: 450 ps outside on tx_axis and rx_axis, 400 ps on cmd and cpl, 500 ps on the memory and CSR ports, and 400 ps on the ring.
 
 Power
