@@ -240,8 +240,10 @@ foreach net $tap_nets {
 }
 
 # SPINES
-# The branch roots and the first two levels below each of them carry twice the width and spacing on every clock layer.
-create_ndr -name clock_spine -width [list [join $clock_layers :] *2] -spacing [list [join $clock_layers :] *2]
+# The branch roots and the first two levels below each of them carry twice the width and spacing on M6 and M7. On
+# M4 and M5, which allow only rectangles, the wide wires' joins broke that rule 74 times in detailed routing (run
+# route_first).
+create_ndr -name clock_spine -width [list [join $spine_layers :] *2] -spacing [list [join $spine_layers :] *2]
 set spine_nets {}
 foreach net $tap_nets {
   lappend spine_nets [$net getName]

@@ -50,6 +50,7 @@ set core_regions {tx rx reorder merge on}
 set clock_layers {M4 M7}
 set clock_estimate_layer M5
 set spine_levels 2
+set spine_layers {M6 M7}
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 # Fine-grained gates with up to 8, 16 or 24 registers take these sizes and drive them directly.
 set fine_gate_sizes {8 ICGx2 16 ICGx4 24 ICGx5}
@@ -73,7 +74,7 @@ set hold_margin 10
 # ROUTING
 set routing_adjustment 0.25
 set ring_layer_adjustment 0.05
-set droute_iterations 40
+set droute_iterations 20
 
 # PLACEMENT AND REPAIR
 # Besides the platform's bars, no cell without a scan twin and no new clock gate may appear after synthesis.
