@@ -129,6 +129,24 @@ East column       x 234 to 300, y 40 to 150    receive check at the top, merge a
 - Signals use M1 to M7, north-south buses M5 and M7, the ring M4 and M6. The power grid is M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh, whose M9 straps are the block's supply pins. Sparse M7 straps (0.544 um every 21.6 um, about 5% of the M7 tracks) join M6 to M8, because the grid generator cannot via M6 straight to M8.
 - At 80,608 placed cells and 50% utilization the first floorplans came out at a core of 321 x 160 um (run ``rtl_repair_5``); the outline is fixed at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL froze at commit 8f33cb5, after the last changes that the placement reports called for: the CSR read data and the write response are registered at the pins, and the merge unit's reference-tag adder is split over two stages. The bench covers 100% of its lines and 99.7% of its branches. A later RTL change needs a reason from a report, a review or a failing test.
+
+===================================  ==========================  ===================================
+Figure                               Value                       Run
+===================================  ==========================  ===================================
+standard cells after global route    94,664 cells, 13,293 um2    ``route_first``, database groute
+macros                               13, 13,406 um2              ``route_first``
+core and die of the first full pass  321.35 x 160.65 um, die     ``rtl_freeze_place``
+                                     323.51 x 162.81 um
+utilization of that core             51.7%                       ``route_first``
+outline at 50% and 2:1               core 326.8 x 163.4 um       derived: (13,293 + 13,406) / 0.5
+===================================  ==========================  ===================================
+
+The first full pass kept the floorplan's own sizing (from the synthesized area with allowances for scan and hold buffers), which came out 1.7 points above the 50% target once the tree, the gate copies and 2,822 hold buffers were in. The next floorplan takes the outline above.
+
 Verification
 ------------
 

@@ -30,7 +30,7 @@ Sinks by their driver (ps):
    reorder other:wire  n=  501 min 383 p10 391 p50 463 p90 474 max 481
    fab icg             n= 2395 min 222 p10 260 p50 286 p90 304 max 438
 
-The branch means now agree, and the gates' arrivals are within 0.5 ps, but the insertion (555 ps core, 438 ps fab)
+The branch means now agree, and the gates' arrivals are within 0.5 ps, but the insertion (554 ps core, 438 ps fab)
 and the skew inside each branch (80 to 200 ps) miss the limits of 350 and 80 ps. The spread comes from the tree
 builder's separate tree to the fine-grained gates, whose depth varies with the gate's place, and from the buffers
 that the tree builder's wire repair puts on the longer gate nets ("wire", up to 120 ps). Hold repair after this tree

@@ -37,3 +37,23 @@ Keeping only 5% of M4 and M6 in reserve over the whole block, where they were us
 
 The remaining 9 gcells go to the detailed router (global_route -allow_congestion), whose rule report shows whether
 they closed.
+
+Repair with global-route parasitics
+-----------------------------------
+
+Slew and setup repair after global route took a few minutes (setup 0.82 ps worst at SS afterwards). Hold repair
+there found 4,281 endpoints (worst -105.3 ps at FF, most of them scan inputs fed from a neighbour on another
+fine-grained gate) and ran single-threaded for over 20 minutes without finishing its first pass, so it was taken out
+of the stage; hold stays as the post-tree repair left it. After repair_antennas, which has no diode cell to insert in
+this kit, the global routes were gone (EST-0005) and the stage stopped before writing its database; the guides and
+the database are now written ahead of the antenna check, which found 0 violations.
+
+Detailed route
+--------------
+
+With 12 threads and a peak of 38 GB, the first pass left 26,547 violations after 15 minutes; the next passes took
+them to 2,970, 1,883 and 148, and then stalled at 72 to 74, all of them Rect Only on M4 and M5 and all on spine clock
+nets (for example clknet_1_1_0_clk_core_on at 196.56, 121.94 um), whose rule doubled their width on every clock
+layer. Those two layers allow only rectangles, so the wide wires' joins cannot meet the rule. The run was stopped at
+the 17th pass; the rule now applies on M6 and M7 only, and the routing stage sets it back to the layer's own width
+on other layers of a database built before that change.

@@ -18,6 +18,6 @@ ci_41d4f9e,2026-12-25,41d4f9e,repair,-20.5,0.0,-20.5,11.2,,,12400,80607,.ci/run 
 ci_4fafd99,2026-12-25,4fafd99,repair,0.7,0.0,0.0,11.2,,,12400,80608,.ci/run on a clean clone; reproduces rtl_repair_5 exactly; 30 of 30 and 18 of 20 mutants; early sign-off passes; about 23 minutes
 rtl_freeze_place,2026-12-25,8f33cb5,repair,19.7,71.4,0.0,11.3,,,12040,79727,frozen RTL placed and repaired at SS with OCV and SRAM derate; ideal clocks; 17949 scan flops on 8 stitched chains; 49.3% utilization; 2.4% SLVT
 cts_spines,2026-12-25,3671c73,cts,,,,,,,,,script spines skipped by the tree builder (CTS-0105); 798 ps insertion; then tree from the gate outputs with fine gates' own trees: gated registers 160 ps late
-cts_direct_gates,2026-12-25,3671c73,cts,-55.9,,,-134.8,,,,,trunk and branch drivers; fine gates drive their registers; pads; core insertion 555 ps; skew 80 to 200 ps a branch; 2822 hold buffers after the tree
+cts_direct_gates,2026-12-25,3671c73,cts,-55.9,,,-134.8,,,,,trunk and branch drivers; fine gates drive their registers; pads; core insertion 554 ps; skew 80 to 200 ps a branch; 2822 hold buffers after the tree
 cts_span,2026-12-25,b7e467b,cts,,,,,,,,,gate copies by span; SRAM leaf buffers; fab meets 350 ps (312) and 80 ps (71); core insertion 536 ps; skew 68 to 217 ps a branch
 route_first,2026-12-25,b7e467b,groute,,,,,9,,,,global route of the cts_direct_gates tree; 249 gcells over beside the ring edge pins; 9 with a 5% reserve on M4 and M6
