@@ -2,9 +2,9 @@
 
 Erquy-DPE is the data protection engine of one 200 Gb/s fabric port of an NVMe-over-fabrics storage controller. On transmit it reads 512-byte blocks from memory, adds the T10 protection field (CRC-16 guard, application tag, reference tag) and sends 1 KiB packets with a CRC-32 ICRC. On receive it checks the ICRC, reorders packets in a 32 KiB buffer, merges partial guards, checks guard and tags, strips the protection field and writes the data to memory. It is one flat ASAP7 block, `erquy_dpe`, with core_clk at 1.0 GHz, fab_clk at 1.1 GHz, 13 SRAM macros and a regionally gated clock trunk.
 
-**Status: not signed off. RTL frozen at commit 8f33cb5.** The frozen RTL is placed, scan-stitched, clock-tree built, repaired and globally routed at full size (run `route_first`); its detailed route, GDS and the sign-off groups on it are this session's last runs, recorded in `runs/route_first.rst`. The clock trunk misses its insertion and skew limits in the core domain, and hold is not closed; see Open items.
+**Status: not signed off. RTL frozen at commit 8f33cb5.** The frozen RTL is placed, scan-stitched, clock-tree built, routed with no detailed-route violation and streamed to a checked GDS at full size (run `route_first`). The sign-off groups on it pass placement, grid, macros, routing, parasitics, corners and LVS, and fail equiv, rtl, power and ir on one found cause (the SRAM clock pins were hung on other gates' leaves, fixed in the tree stage but not yet routed), slack, electrical, structure and crossings; the clock trunk misses its insertion and skew limits. See Open items and `signoff/pending`.
 
-![Global-route database of run route_first: reorder banks in the middle row with their pin channels (yellow, soft blockages), fragment SRAM at the east, register files in the south band, ring stage columns in the south band](runs/route_first_placed.png)
+![Placement of the routed database of run route_first: reorder banks in the middle row with their pin channels (yellow, soft blockages), fragment SRAM at the east, register files in the south band, ring stage columns in the south band](runs/route_first_placed.png)
 
 ## Targets and measured figures
 
@@ -22,18 +22,21 @@ Figures come from the run named in each row; runs are recorded in `runs/`. Figur
 | Placed cells after global route | 50,000 planned, 100,000 ceiling | 94,664 (taps included) | `route_first` | b7e467b |
 | Standard-cell area after global route | (outline at 50%, 2:1) | 13,293 um2; macros 13,406 um2; outline 326.8 x 163.4 um | `route_first` | b7e467b |
 | Utilization of the core | 50% | 51.7% of 321.35 x 160.65 um | `route_first` | b7e467b |
-| SLVT share of cells | at most 28% | 2.6% | `route_first` (`make check-cells`) | b7e467b |
-| Scan chains | every flop on a chain, none ending on a synchronizer | 17,949 flops on 8 chains (2,546 to 2,547 core, 1,335 fab); shift simulation 0 mismatches on the stitched netlist | stitch stage, `make check-scan` on the stitched netlist | 64d821a |
+| SLVT share of cells | at most 28% | 2.63% (routed) | `route_first` (`make check-cells`) | b7e467b |
+| Scan chains | every flop on a chain, none ending on a synchronizer | 17,949 flops on 8 chains (2,546 to 2,547 core, 1,335 fab); shift simulation on the final netlist: 22,939 bits, 0 mismatches | `route_first` (`make check-scan`) | b7e467b |
 | No control output unknown after reset | Icarus four-state run | pass, 0 unknown controls | `make check-x` | 64d821a |
 | Gate clock-pin arrivals | within 20 ps | 0.5 ps at SS | `cts_direct_gates`, `cts_span` | b7e467b |
-| Insertion delay per domain | at most 350 ps | core 554 ps, fab 438 ps at SS (routed tree); core 536, fab 312 with the next tree | `cts_direct_gates`; `cts_span` | 3671c73; b7e467b |
-| Skew per domain | at most 80 ps | core 222 ps, fab 216 ps (routed tree); core 217, fab 71 with the next tree | `cts_direct_gates`; `cts_span` | 3671c73; b7e467b |
-| Port registers about the domain mean | within 25 ps | core 84 ps, fab 57 ps (`cts_span`) | `cts_span` | b7e467b |
-| Setup after global route | no negative slack | +0.8 ps (SS, both modes, flow estimate) | `route_first` | b7e467b |
-| Hold after global route | no negative slack | -105.3 ps (FF, scan inputs), flow estimate | `route_first` | b7e467b |
-| Global route overflow | none | 12 to 33 gcells beside the ring pins (249 before the ring-layer reserve) | `route_first` | b7e467b |
+| Insertion delay per domain | at most 350 ps | routed, SS, extracted: core 523 ps, fab 448 ps; next tree at placement: core 536, fab 312 | `route_first`; `cts_span` | b7e467b |
+| Skew per domain | at most 80 ps | routed: core 207 ps, fab 236 ps; next tree: core 217, fab 71 | `route_first`; `cts_span` | b7e467b |
+| Port registers about the domain mean | within 25 ps | routed: core 45 ps, fab 119 ps | `route_first` | b7e467b |
+| Setup at sign-off, func SS | no negative slack | -82.0 ps, 390 endpoints | `route_first`, signoff `slack` | b7e467b |
+| Hold at sign-off, func SS and FF | no negative slack | -128.9 ps SS, -105.6 ps FF (2,273 endpoints) | `route_first`, signoff `slack` | b7e467b |
+| Global route overflow | none | 33 gcells beside the ring pins, left to the detailed router (249 before the ring-layer reserve) | `route_first` | b7e467b |
+| Detailed route | no violation | 0 after 7 passes; signoff `routing` 5 of 5 | `route_first` | b7e467b |
+| GDS | the database's, checked | 246,243 instances, 1,002,312 vias, 2,743 of 2,743 ports labelled; LVS 7 of 7 | `route_first` | b7e467b |
+| Clock-pin slew and capacitance | Liberty and SDC limits | 261 clock pins over 320 ps at SS (worst 430 ps) | `route_first`, signoff `electrical` | b7e467b |
 | Idle power against full load | at most 20% | 5.7% (5.3 of 93.2 mW), on a tree database with placement parasitics | `make check-power` on cts_built | de663ed |
-| Sign-off in both modes at SS and FF | SIGNOFF PASS | not yet run on a routed database | | |
+| Sign-off in both modes at SS and FF | SIGNOFF PASS | not signed off; groups run apart on the routed database, misses in `signoff/pending` | `route_first` | b7e467b |
 | Static IR drop | at most 3% per rail | not yet measured | | |
 
 ## Flat timing
@@ -65,11 +68,14 @@ Required tools, all installed on the build machine: the `signoff` command (the p
 
 ## Open items
 
-- Clock trunk (own check `trunk`, signoff/pending): the core domain misses insertion (536 ps against 350) and skew (217 ps against 80) even with the tree of run `cts_span`; fab meets both there (312 ps, 71 ps). Three attempts are recorded (`cts_spines`, `cts_direct_gates`, `cts_span`). What limits it: about 150 ps go to the hub and the wire from each branch driver to its root before the tree builder's own four levels, and a few gate copies end behind the wire-repair buffers of the longest branches. Port registers lie 57 to 84 ps from their domain's mean.
-- Hold: the routed database keeps the hold misses that the post-tree repair left (worst -105 ps at FF after global route, mostly scan links between flops on different gate copies). Hold repair with global-route parasitics was too slow to run in the stage; the ECO on the routed database is not written yet. Ordering each chain by clock gate as well as by place would shorten most of those links' skew.
-- The routed database of this session uses the tree of `cts_direct_gates` (commit 3671c73); the better tree of `cts_span` and the spine rule on M6 and M7 only are committed but not yet routed.
-- `make signoff` has not yet run from a clean checkout, and `signoff run` has not yet run whole on a routed database, so `signoff/pending` lists only what is known to be missed.
+- The routed database of `route_first` is functionally wrong: after the tree, SRAM clock pins behind fine-grained gates were hung on the nearest leaf of their branch, which could be another gate's, so the transmit register files were written under another enable (signoff `equiv`: 18 macro clock inputs differ; `rtl`; the workload fails on the final netlist, so `power` and `ir` cannot run). The tree stage at commit b7e467b gives each such pin its own copy of its own gate, and each ungated pin a leaf buffer of its register tree (run `cts_span`); it is not yet routed.
+- Clock trunk (own check `trunk`): routed, core 523 ps insertion and 207 ps skew, fab 448 ps and 236 ps, against 350 and 80; port registers 45 ps (core) and 119 ps (fab) from their mean against 25. With the tree of `cts_span`, fab meets both (312 ps, 71 ps) and core does not (536 ps, 217 ps). Three attempts are recorded (`cts_spines`, `cts_direct_gates`, `cts_span`). What limits the core: about 150 ps go to the hub and the wire from each branch driver to its root before the tree builder's own levels, and a few gate copies end behind the wire-repair buffers of the longest branches.
+- Timing at sign-off (`slack`): setup -82.0 ps at SS into a reorder bank's write data; hold -128.9 ps at SS and -105.6 ps at FF, 2,273 endpoints at FF, many of them scan links between flops on different gate copies. Hold repair with global-route parasitics was too slow to keep in the stage, and the ECO on the routed database is not written yet. Ordering each chain by clock gate as well as by place would shorten most scan links' skew.
+- Electrical: 261 clock pins over the 320 ps slew at SS behind direct-driving gate copies of the routed tree; the tree of `cts_span` copies gates by span.
+- Structure: 44 inputs that the specification leaves unread (CSR word-address bits 1:0, htrans bit 0, write-data bits above each register's width) still need their [[allow]] rows. Crossings: the configuration has no [[crossing]] entries yet (30 schemes drafted by the tool).
+- `make signoff` has not yet run from a clean checkout, and `signoff run` has not yet run whole on a routed database; this session ran its groups apart. The DRC deck, the clocks check, gatesim and the TT and FF trunk reports on the routed database had not finished when this was written.
 - Two mutant survivors cannot be seen at the ports: `dpe_axi_rd` line 212 (SLVERR against DECERR, which the specification reports alike) and `dpe_rx_check` line 460 (a register that reloads the same value on every beat).
 - Two branches stay uncovered: `dpe_cdc_fifo` line 104 (a defensive clamp that equal synchronizer depths make unreachable in simulation) and the else branch of `dpe_reorder` line 200 (reachable, but only with a one-cycle read stall lined up to a row, which the ports do not control).
 - `tx_axis_tready` reaches the transmit segmenter's ready logic through three gates, and `csr_hsel` and `m_axi_wready` through two gates and an inverter; every other input has at most two levels before a flop, and every output comes from a flop or is a listed constant.
-- The idle-power check has run only on a placed database with estimated wires; its combinational share comes from the tool's propagation, not from simulation.
+- The idle-power check has run only on a placed database with estimated wires (5.7%); its combinational share comes from the tool's propagation, not from simulation.
+- The floorplan's own sizing gave 51.7% utilization after the tree and repairs; the next floorplan takes the RTL-freeze outline (core 326.8 x 163.4 um).
