@@ -2,7 +2,7 @@
 
 Erquy-DPE is the data protection engine of one 200 Gb/s fabric port of an NVMe-over-fabrics storage controller. On transmit it reads 512-byte blocks from memory, adds the T10 protection field (CRC-16 guard, application tag, reference tag) and sends 1 KiB packets with a CRC-32 ICRC. On receive it checks the ICRC, reorders packets in a 32 KiB buffer, merges partial guards, checks guard and tags, strips the protection field and writes the data to memory. It is one flat ASAP7 block, `erquy_dpe`, with core_clk at 1.0 GHz, fab_clk at 1.1 GHz, 13 SRAM macros and a regionally gated clock trunk.
 
-**Status: not signed off. RTL frozen at commit 8f33cb5.** The frozen RTL is placed, scan-stitched, clock-tree built, routed with no detailed-route violation and streamed to a checked GDS at full size (run `route_first`). The sign-off groups on it pass placement, grid, macros, routing, parasitics, corners and LVS, and fail equiv, rtl, power and ir on one found cause (the SRAM clock pins were hung on other gates' leaves, fixed in the tree stage but not yet routed), slack, electrical, structure and crossings; the clock trunk misses its insertion and skew limits. See Open items and `signoff/pending`.
+**Status: not signed off. RTL frozen at commit 8f33cb5.** The frozen RTL is placed, scan-stitched, clock-tree built, routed with no detailed-route violation and streamed to a checked GDS at full size (run `route_first`). The sign-off groups on it pass placement, grid, macros, routing, parasitics, corners, DRC and LVS, and fail equiv, rtl, power and ir on one found cause (the SRAM clock pins were hung on other gates' leaves, fixed in the tree stage but not yet routed), slack, electrical, structure and crossings; the clock trunk misses its insertion and skew limits. See Open items and `signoff/pending`.
 
 ![Placement of the routed database of run route_first: reorder banks in the middle row with their pin channels (yellow, soft blockages), fragment SRAM at the east, register files in the south band, ring stage columns in the south band](runs/route_first_placed.png)
 
@@ -33,9 +33,9 @@ Figures come from the run named in each row; runs are recorded in `runs/`. Figur
 | Hold at sign-off, func SS and FF | no negative slack | -128.9 ps SS, -105.6 ps FF (2,273 endpoints) | `route_first`, signoff `slack` | b7e467b |
 | Global route overflow | none | 33 gcells beside the ring pins, left to the detailed router (249 before the ring-layer reserve) | `route_first` | b7e467b |
 | Detailed route | no violation | 0 after 7 passes; signoff `routing` 5 of 5 | `route_first` | b7e467b |
-| GDS | the database's, checked | 246,243 instances, 1,002,312 vias, 2,743 of 2,743 ports labelled; LVS 7 of 7 | `route_first` | b7e467b |
+| GDS | the database's, checked | 246,243 instances, 1,002,312 vias, 2,743 of 2,743 ports labelled; DRC 3 of 3, LVS 7 of 7 | `route_first` | b7e467b |
 | Clock-pin slew and capacitance | Liberty and SDC limits | 261 clock pins over 320 ps at SS (worst 430 ps) | `route_first`, signoff `electrical` | b7e467b |
-| Idle power against full load | at most 20% | 5.7% (5.3 of 93.2 mW), on a tree database with placement parasitics | `make check-power` on cts_built | de663ed |
+| Idle power against full load | at most 20% | 5.2% (5.02 of 96.92 mW at TT, routed, extracted parasitics) | `route_first` (`make check-power`) | b7e467b |
 | Sign-off in both modes at SS and FF | SIGNOFF PASS | not signed off; groups run apart on the routed database, misses in `signoff/pending` | `route_first` | b7e467b |
 | Static IR drop | at most 3% per rail | not yet measured | | |
 
@@ -73,9 +73,9 @@ Required tools, all installed on the build machine: the `signoff` command (the p
 - Timing at sign-off (`slack`): setup -82.0 ps at SS into a reorder bank's write data; hold -128.9 ps at SS and -105.6 ps at FF, 2,273 endpoints at FF, many of them scan links between flops on different gate copies. Hold repair with global-route parasitics was too slow to keep in the stage, and the ECO on the routed database is not written yet. Ordering each chain by clock gate as well as by place would shorten most scan links' skew.
 - Electrical: 261 clock pins over the 320 ps slew at SS behind direct-driving gate copies of the routed tree; the tree of `cts_span` copies gates by span.
 - Structure: 44 inputs that the specification leaves unread (CSR word-address bits 1:0, htrans bit 0, write-data bits above each register's width) still need their [[allow]] rows. Crossings: the configuration has no [[crossing]] entries yet (30 schemes drafted by the tool).
-- `make signoff` has not yet run from a clean checkout, and `signoff run` has not yet run whole on a routed database; this session ran its groups apart. The DRC deck, the clocks check, gatesim and the TT and FF trunk reports on the routed database had not finished when this was written.
+- `make signoff` has not yet run from a clean checkout, and `signoff run` has not yet run whole on a routed database; this session ran its groups apart. The clocks check, gatesim and the TT and FF trunk reports on the routed database had not finished when this was written.
 - Two mutant survivors cannot be seen at the ports: `dpe_axi_rd` line 212 (SLVERR against DECERR, which the specification reports alike) and `dpe_rx_check` line 460 (a register that reloads the same value on every beat).
 - Two branches stay uncovered: `dpe_cdc_fifo` line 104 (a defensive clamp that equal synchronizer depths make unreachable in simulation) and the else branch of `dpe_reorder` line 200 (reachable, but only with a one-cycle read stall lined up to a row, which the ports do not control).
 - `tx_axis_tready` reaches the transmit segmenter's ready logic through three gates, and `csr_hsel` and `m_axi_wready` through two gates and an inverter; every other input has at most two levels before a flop, and every output comes from a flop or is a listed constant.
-- The idle-power check has run only on a placed database with estimated wires (5.7%); its combinational share comes from the tool's propagation, not from simulation.
+- The idle-power check (5.2% on the routed database) takes its combinational share from the tool's propagation, not from simulation, and its activity comes from the RTL bench, so the routed netlist's SRAM clock fault above does not show in it.
 - The floorplan's own sizing gave 51.7% utilization after the tree and repairs; the next floorplan takes the RTL-freeze outline (core 326.8 x 163.4 um).
