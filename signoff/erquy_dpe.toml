@@ -83,3 +83,63 @@ reason = "tkeep has ones from byte 0 to at least the ICRC's last byte on every b
 what = "constant_output"
 names = ["tx_axis_tuser[23]", "tx_axis_tuser[24]", "tx_axis_tuser[25]", "tx_axis_tuser[26]", "tx_axis_tuser[27]", "tx_axis_tuser[28]", "tx_axis_tuser[29]", "tx_axis_tuser[30]", "tx_axis_tuser[31]"]
 reason = "transmit sideband bits above bit 22 are reserved and zero (interface specification, Stream sideband)"
+
+# UNREAD INPUTS
+# Each is left unread by the interface specification.
+[[allow]]
+what = "unread_input"
+names = ["csr_haddr[0]", "csr_haddr[1]", "csr_htrans[0]"]
+reason = "the CSR slave takes word accesses, so the two low address bits are not decoded, and htrans bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY (interface specification, CSR slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_hwdata[2]", "csr_hwdata[3]", "csr_hwdata[4]", "csr_hwdata[5]", "csr_hwdata[6]", "csr_hwdata[7]", "csr_hwdata[8]", "csr_hwdata[9]", "csr_hwdata[10]", "csr_hwdata[11]", "csr_hwdata[12]", "csr_hwdata[13]", "csr_hwdata[14]", "csr_hwdata[15]", "csr_hwdata[16]", "csr_hwdata[17]", "csr_hwdata[18]", "csr_hwdata[19]", "csr_hwdata[20]", "csr_hwdata[21]", "csr_hwdata[22]", "csr_hwdata[23]", "csr_hwdata[24]", "csr_hwdata[25]", "csr_hwdata[26]", "csr_hwdata[27]", "csr_hwdata[28]", "csr_hwdata[29]", "csr_hwdata[30]", "csr_hwdata[31]"]
+reason = "CONFIG keeps only bits 1:0, and a write of any value clears a counter, so no register reads the write data above bit 1 (interface specification, CSR slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_axis_tuser[21]", "rx_axis_tuser[22]", "rx_axis_tuser[23]", "rx_axis_tuser[24]", "rx_axis_tuser[25]", "rx_axis_tuser[26]", "rx_axis_tuser[27]", "rx_axis_tuser[28]", "rx_axis_tuser[29]", "rx_axis_tuser[30]", "rx_axis_tuser[31]"]
+reason = "receive sideband bits 31:21 are ignored (interface specification, Stream sideband)"
+
+# CROSSINGS
+# Between core_clk and fab_clk every control bit crosses through a two-stage synchronizer (dpe_sync), every word
+# crosses as held data under a synchronized pointer or toggle, and each raw reset reaches only its synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+reason = "each raw reset is asserted asynchronously and released through its domain's two-stage reset synchronizer (implementation plan, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_ctrl.core_srst", "u_clock_ctrl.fab_srst", "u_tx_fifo.u_sync_read_reset.q"]
+reason = "a domain's synchronized reset reaches the other domain only through that domain's reset synchronizers, which release the crossing FIFO and queue pointers and the reset echo (implementation plan, Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rdreq_queue.read_gray", "u_rdreq_queue.write_gray", "u_wrreq_queue.read_gray", "u_wrreq_queue.write_gray", "u_rdst_queue.read_gray", "u_rdst_queue.write_gray", "u_wrst_queue.read_gray", "u_wrst_queue.write_gray", "u_rx_fifo.read_gray", "u_rx_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.write_gray"]
+reason = "Gray-coded read and write pointers of the crossing FIFOs and queues, one bit changing per increment"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request_toggle", "u_csr.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the CSR handshake into the engine domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_rd.rd_drained", "u_axi_wr.wr_drained"]
+reason = "levels that say that the memory master has no burst outstanding, read by the command table after a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rdreq_queue.entries", "u_wrreq_queue.entries", "u_rdst_queue.entries", "u_wrst_queue.entries", "u_tx_fifo.g_error.error_bits"]
+reason = "queue and FIFO words, written before the write pointer moves and read only at entries that the synchronized write pointer shows as full"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.request_word", "u_csr.request_write", "u_csr.request_data"]
+reason = "the CSR request is held from the request toggle until the acknowledge returns, and the engine domain reads it only after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.response_data"]
+reason = "the read response is held from the acknowledge toggle until the next request, and the fab domain reads it only after the synchronized acknowledge changes"
