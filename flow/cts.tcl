@@ -119,37 +119,57 @@ proc sink_terms {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
 }
 
-# Recursive bisection across the wider side of the group's box, in proportion to the groups on each side.
-proc bisect_terms {terms count} {
-  if {$count <= 1} {
-    return [list $terms]
-  }
+# A group with more registers than clone_group, or whose span (half the perimeter of its box) is wider than
+# clone_span, is cut at its median across the wider side of its box, until every group meets both. Cutting by count
+# alone left groups that straddled two clusters of registers up to 180 um apart (run cts_span).
+proc term_box {terms} {
   set xs [lmap iterm $terms {lindex [[$iterm getInst] getLocation] 0}]
   set ys [lmap iterm $terms {lindex [[$iterm getInst] getLocation] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc split_terms {terms} {
+  lassign [term_box $terms] x0 y0 x1 y1
+  set span [expr {($x1 - $x0 + $y1 - $y0) / double($::dbu)}]
+  if {[llength $terms] <= 1 || ([llength $terms] <= $::clone_group && $span <= $::clone_span)} {
+    return [list $terms]
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
   set ordered [lmap entry [lsort -integer -index 0 [lmap iterm $terms {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]] {lindex $entry 1}]
-  set low_count [expr {$count / 2}]
-  set split [expr {[llength $ordered] * $low_count / $count}]
-  return [concat [bisect_terms [lrange $ordered 0 [expr {$split - 1}]] $low_count] \
-    [bisect_terms [lrange $ordered $split end] [expr {$count - $low_count}]]]
+  set split [expr {[llength $ordered] / 2}]
+  return [concat [split_terms [lrange $ordered 0 [expr {$split - 1}]]] [split_terms [lrange $ordered $split end]]]
+}
+
+# The centre of a group's registers, where its gate stands.
+proc term_centre {terms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $terms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]]
 }
 
 set cloned 0
-set largest_group [lindex $fine_gate_sizes end-1]
+set moved 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match ICG* [$master getName]] || [string match *u_gate_* [$inst getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
   set sinks [sink_terms $gated]
-  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  set count [expr {max(int(ceil([llength $sinks] / double($clone_group))), int(ceil($span / $clone_span)))}]
-  set count [expr {min($count, [llength $sinks])}]
-  if {$count <= 1} continue
-  # The registers are cut into compact groups of near equal size; each group but the first gets a copy of the gate.
-  set groups [bisect_terms $sinks $count]
-  for {set group 1} {$group < $count} {incr group} {
+  if {![llength $sinks]} continue
+  # The registers are cut into compact groups; the gate keeps the first and moves to its centre, and each other
+  # group gets a copy of the gate, on the same enables, at its own centre. Gates in the ring columns, placed FIRM
+  # with their stage, stay where they are.
+  set groups [split_terms $sinks]
+  if {[llength $groups] > 1 && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setLocation {*}[term_centre [lindex $groups 0]]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  for {set group 1} {$group < [llength $groups]} {incr group} {
     set members_list [lindex $groups $group]
     set copy [odb::dbInst_create $block $master "[$inst getName]_copy$group"]
     foreach pin {CLK ENA SE} {
@@ -157,21 +177,16 @@ foreach inst [$block getInsts] {
     }
     set copy_net [odb::dbNet_create $block "[$gated getName]_copy$group"]
     [$copy findITerm GCLK] connect $copy_net
-    set sum_x 0
-    set sum_y 0
     foreach iterm $members_list {
       $iterm disconnect
       $iterm connect $copy_net
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
     }
-    set members [llength $members_list]
-    $copy setLocation [expr {$sum_x / $members}] [expr {$sum_y / $members}]
+    $copy setLocation {*}[term_centre $members_list]
     $copy setPlacementStatus PLACED
     incr cloned
   }
 }
+puts "fine-grained gates moved to their first group: $moved"
 puts "fine-grained gate copies: $cloned"
 set sized 0
 foreach inst [$block getInsts] {

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco.odb
 set ::clock_tree_built 1
 flow_read_sdc
 

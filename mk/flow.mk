@@ -16,7 +16,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: synth floorplan pdn scan place stitch repair cts groute route check-floorplan FORCE
+.PHONY: synth floorplan pdn scan place stitch repair cts groute route eco check-floorplan FORCE
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
@@ -27,6 +27,7 @@ repair: $(FLOW_DIR)/repair.odb
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 
 # STAMPS
 $(FLOW_DIR)/synth.stamp: FORCE
@@ -64,6 +65,9 @@ $(FLOW_DIR)/groute.stamp: $(FLOW_DIR)/cts.stamp FORCE
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/groute.stamp FORCE
 	$(call flow_stamp,flow/droute.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
+
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.stamp FORCE
+	$(call flow_stamp,flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
 
 # SYNTHESIS
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command line, where it wins. The two kit
@@ -109,6 +113,9 @@ $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.stamp | $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/groute.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/route.log flow/droute.tcl
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp | $(FLOW_DIR)/route.odb
+	$(FLOW_OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
 
 # CHECKS
 check-floorplan: $(FLOW_DIR)/place.odb

@@ -1,0 +1,98 @@
+# ECO ON THE ROUTED DATABASE
+# Setup and hold are repaired once more with parasitics extracted from the detailed routes, since the routed tree and
+# wires move hold by tens of ps from the estimate at the tree stage. Only new and resized cells are placed again.
+# After the repair the global router holds routes for every net (96,881 of them in a trial on the routed database of
+# run route_first), so the detailed router routes the whole block again, and the stage takes about as long as the
+# first detailed route.
+set ::flow_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+read_db $flow_dir/route.odb
+set ::clock_tree_built 1
+flow_read_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+# Hold is repaired to a few ps above sign-off's bar, which reads the same extraction.
+set eco_hold_margin 5
+
+# EXTRACTION
+# The kit's rules hold one RC corner, so one SPEF serves both timing corners.
+define_process_corner -ext_model_index 0 X
+proc eco_extract {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::flow_dir/$name.spef
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $::flow_dir/$name.spef
+  }
+}
+eco_extract eco_before
+puts "ECO before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# SNAPSHOT
+# Each cell's place and master, to find afterwards what the repair touched.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+# The global router keeps the routing stage's reserves and follows the repair's changes.
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+foreach layer {M4 M6} {
+  set_global_routing_layer_adjustment $layer $ring_layer_adjustment
+}
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+
+# PLACEMENT
+# Cells that the repair left alone are locked, so that the legalizer moves only the new and resized ones.
+set touched 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
+    incr touched
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTES
+# The new and moved cells' nets are routed globally; then every net's old detailed wires go, and the detailed router
+# routes the whole block from the global routes.
+global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt -allow_congestion
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO cells new or resized $touched, detailed wires removed from $rerouted nets"
+
+# DETAILED ROUTE
+detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+check_antennas
+
+# CHECKS
+eco_extract eco_after
+puts "ECO after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+global_connect
+flow_check_supplies
+flow_write_db eco
