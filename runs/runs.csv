@@ -22,3 +22,4 @@ cts_direct_gates,2026-12-25,3671c73,cts,-55.9,,,-134.8,,,,,trunk and branch driv
 cts_span,2026-12-25,b7e467b,cts,,,,,,,,,gate copies by span; SRAM leaf buffers; fab meets 350 ps (312) and 80 ps (71); core insertion 536 ps; skew 68 to 217 ps a branch
 route_first,2026-12-25,b7e467b,groute,,,,,9,,,,global route of the cts_direct_gates tree; 249 gcells over beside the ring edge pins; 9 with a 5% reserve on M4 and M6
 route_first_detail,2026-12-25,b7e467b,route,-82.0,,,-128.9,0,0,13293,94664,detailed route 0 violations after 7 passes with the spine rule on M6 and M7; GDS checked; signoff groups: equiv rtl power ir fail on SRAM clock pins hung on another gate's leaf; slack electrical structure crossings fail; lvs drc routing placement grid macros corners parasitics pass; idle power 5.2%
+cts_split,2026-12-25,be8d317,cts,,,,,,,,,gate groups cut by count and span and gates moved to their group; 1677 copies; core insertion 455.5 ps skew 128.5 ps; reorder rx tx 46 to 53 ps a branch; fab 307.9 ps 74.0 ps
