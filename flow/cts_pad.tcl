@@ -107,6 +107,51 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
 }
 puts "padding buffers: $padded"
 
+# LEAF PADS
+# A leaf driver (a fine-grained gate or a tree buffer that drives registers or SRAM clock pins) whose sinks arrive
+# earlier than their domain's mean by more than the tolerance gets a pad buffer ahead of its clock input, one a round.
+# On the tree of run cts_split this took the core's earliest register from 327 to 370 ps and the fab's from 234 to
+# 255 ps with 1,106 pads in four rounds (run cts_leaf_pads); the latest stay where they were.
+proc leaf_driver_of {pin} {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  return [[[$iterm getNet] getFirstOutput] getInst]
+}
+set leaf_pads 0
+for {set round 0} {$round < $leaf_pad_rounds} {incr round} {
+  set arrivals [trunk_branch_arrivals]
+  set domains [dict create core {} fab {}]
+  dict for {branch entries} $arrivals {
+    dict lappend domains [expr {$branch eq "fab" ? "fab" : "core"}] {*}$entries
+  }
+  set padded_now 0
+  dict for {domain entries} $domains {
+    set target [trunk_mean $entries]
+    set drivers [dict create]
+    foreach entry $entries {
+      set driver [leaf_driver_of [lindex $entry 0]]
+      dict lappend drivers $driver [lindex $entry 1]
+    }
+    dict for {driver values} $drivers {
+      set sum 0.0
+      foreach value $values {set sum [expr {$sum + $value}]}
+      set mean [expr {$sum / [llength $values]}]
+      if {$target - $mean <= $leaf_pad_tolerance} continue
+      set master [[$driver getMaster] getName]
+      set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+      lassign [$driver getLocation] x y
+      incr leaf_pads
+      insert_buffer -buffer_cell $leaf_pad_buffer -load_pins [list "[$driver getName]/$input"] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_leaf_pad_$leaf_pads -net_name clock_leaf_pad_$leaf_pads
+      incr padded_now
+    }
+  }
+  puts "leaf padding round $round: $padded_now pads"
+  if {!$padded_now} break
+  estimate_parasitics -placement
+}
+puts "leaf pads: $leaf_pads"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -63,6 +63,10 @@ set pad_tolerance 15.0
 set register_pad_buffer BUFx12f_ASAP7_75t_SL
 set register_pad_limit 10
 set pad_rounds 12
+# Leaf drivers whose sinks arrive more than leaf_pad_tolerance ps before their domain's mean get a pad, one a round.
+set leaf_pad_buffer BUFx4_ASAP7_75t_SL
+set leaf_pad_tolerance 12.0
+set leaf_pad_rounds 4
 set tree_root_buffer BUFx12f_ASAP7_75t_SL
 set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
