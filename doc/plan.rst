@@ -90,7 +90,7 @@ Clocking
 
 core_clk enters at the north centre. A root mux selects scan_clk when scan_mode is 1, and one trunk buffer drives the hub, where the four regional gates (transmit, receive, reorder, merge) and the always-on driver, itself an ICG with its enable tied high, share one net. Their clock arrivals therefore match within the 20 ps target by construction. From each gate a spine runs to its region and the tree builder grows the leaf tree there.
 
-As built (flow/cts.tcl and flow/cts_pad.tcl): a BUFx16f SLVT trunk buffer beside the root mux drives the hub net, and another beside each hub gate (and beside the fab root mux) drives the wire to its branch. The tree builder grows each branch from there, and the branch's top two levels are its spine, with twice the width and spacing. The tree builder skips any net that a buffer already drives, so spines built from separate buffers ahead of it were left unbuilt (run ``cts_spines``). Each fine-grained gate drives its registers itself, sized to their number and copied where it has more than one copy can drive, so that a gated register sits one gate below its branch and not a gate and a second tree. SRAM clock pins leave their nets before the tree and are hung on the register tree after it. Padding buffers then bring each branch's register tree to the mean of its gated registers, and each branch to the latest branch's mean. The trunk report (flow/trunk_report.tcl) measures the result against the budget below at SS, TT and FF.
+As built (flow/cts.tcl and flow/cts_pad.tcl): a BUFx16f SLVT trunk buffer beside the root mux drives the hub net, and another beside each hub gate (and beside the fab root mux) drives the wire to its branch. The tree builder grows each branch from there, and the branch's top two levels are its spine, with twice the width and spacing. The tree builder skips any net that a buffer already drives, so spines built from separate buffers ahead of it were left unbuilt (run ``cts_spines``). Each fine-grained gate drives its registers itself, so that a gated register sits one gate below its branch and not a gate and a second tree: its registers are cut at the median across the wider side of their box until each group has at most 16 registers and a span of at most 25 um, the gate moves to the centre of the first group, each other group gets a copy of the gate at its own centre, and each gate is sized to its group (run ``cts_split``). SRAM clock pins leave their nets before the tree and are hung on the register tree after it: a gated pin on its own copy of its gate beside the pin, an ungated one on a leaf buffer of its own. Padding buffers then bring each branch's register tree to the mean of its gated registers, each branch to the latest branch's mean, and each leaf driver whose sinks arrive more than 12 ps before their domain's mean toward that mean (run ``cts_leaf_pads``; not yet in a routed run). After routing, an ECO stage (flow/eco.tcl) repairs setup and hold once more with parasitics extracted from the routed wires and routes the block again. The trunk report (flow/trunk_report.tcl) measures the result against the budget below at SS, TT and FF.
 
 ================  ================  =========================================
 Budget at SS      Plan              Limit
