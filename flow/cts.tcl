@@ -241,8 +241,47 @@ while {[llength $pending]} {
 }
 puts "fine-grained gates driving their registers directly: $direct"
 puts "tree builder nets: [llength $leaf_nets]"
+set tree_sinks {}
+foreach name $leaf_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend tree_sinks [list $iterm $name]
+    }
+  }
+}
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -repair_clock_nets
+
+# OPEN SINKS
+# The tree builder left two gates' clock pins of the reorder branch open, each at the same place as another gate
+# on the same net (run make_signoff_be8d317: 9 registers unclocked at the final stage). A sink that it leaves open
+# joins the leaf net of the nearest sink that stood on the same net before the tree.
+set reattached 0
+foreach entry $tree_sinks {
+  lassign $entry iterm name
+  if {[$iterm getNet] ne "NULL"} continue
+  lassign [[$iterm getInst] getLocation] x y
+  set best NULL
+  set best_distance 0
+  foreach other $tree_sinks {
+    lassign $other other_iterm other_name
+    if {$other_name ne $name || [$other_iterm getNet] eq "NULL"} continue
+    lassign [[$other_iterm getInst] getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best [$other_iterm getNet]
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] left open by the tree builder, with no neighbour"
+  }
+  $iterm connect $best
+  incr reattached
+  puts [format "clock pin %s/%s left open by the tree builder, joined %s %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+puts "clock pins left open by the tree builder and joined again: $reattached"
 
 # BRANCH DRIVERS
 # A strong SLVT buffer beside each hub gate, and beside the fab root mux, drives the wire to the root of its branch.
@@ -399,6 +438,18 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement -verbose
+
+# CHECKS
+# No register, gate or macro clock pin may be left open.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK clk wclk rclk} && [$iterm getNet] eq "NULL"} {
+      error "clock pin [$inst getName]/[[$iterm getMTerm] getName] is open after the tree"
+    }
+  }
+}
 global_connect
 flow_check_supplies
 flow_write_db cts_built
