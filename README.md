@@ -2,7 +2,7 @@
 
 Erquy-DPE is the data protection engine of one 200 Gb/s fabric port of an NVMe-over-fabrics storage controller. On transmit it reads 512-byte blocks from memory, adds the T10 protection field (CRC-16 guard, application tag, reference tag) and sends 1 KiB packets with a CRC-32 ICRC. On receive it checks the ICRC, reorders packets in a 32 KiB buffer, merges partial guards, checks guard and tags, strips the protection field and writes the data to memory. It is one flat ASAP7 block, `erquy_dpe`, with core_clk at 1.0 GHz, fab_clk at 1.1 GHz, 13 SRAM macros and a regionally gated clock trunk.
 
-**Status: not signed off. RTL frozen at commit 8f33cb5.** The frozen RTL is placed, scan-stitched, clock-tree built, routed with no detailed-route violation and streamed to a checked GDS at full size (run `route_first`). The sign-off groups on it pass placement, grid, macros, routing, parasitics, corners, DRC and LVS, and fail equiv, rtl, power and ir on one found cause (the SRAM clock pins were hung on other gates' leaves, fixed in the tree stage but not yet routed), slack, electrical, structure and crossings; the clock trunk misses its insertion and skew limits. See Open items and `signoff/pending`.
+**Status: not signed off. RTL frozen at commit 8f33cb5.** The frozen RTL has been placed, scan-stitched, clock-tree built, routed with no detailed-route violation and streamed to a checked GDS at full size (run `route_first`, with an older tree). `make signoff` has run once from a clean checkout (run `make_signoff_be8d317`): it routed the block with the current tree and repaired it by ECO on the routed database (flow slack after the ECO: setup +1.10 ps, hold -0.52 ps, extracted), and then stopped at the final stage's own constraint check on 9 registers that the tree builder had left unclocked. That cause is fixed in the tree stage (commit 4dbbd6c) but not yet rerun, so `signoff run` has not yet run whole on a routed database. See Open items and `signoff/pending`.
 
 ![Placement of the routed database of run route_first: reorder banks in the middle row with their pin channels (yellow, soft blockages), fragment SRAM at the east, register files in the south band, ring stage columns in the south band](runs/route_first_placed.png)
 
@@ -26,17 +26,17 @@ Figures come from the run named in each row; runs are recorded in `runs/`. Figur
 | Scan chains | every flop on a chain, none ending on a synchronizer | 17,949 flops on 8 chains (2,546 to 2,547 core, 1,335 fab); shift simulation on the final netlist: 22,939 bits, 0 mismatches | `route_first` (`make check-scan`) | b7e467b |
 | No control output unknown after reset | Icarus four-state run | pass, 0 unknown controls | `make check-x` | 64d821a |
 | Gate clock-pin arrivals | within 20 ps | 0.5 ps at SS | `cts_direct_gates`, `cts_span` | b7e467b |
-| Insertion delay per domain | at most 350 ps | routed, SS, extracted: core 523 ps, fab 448 ps; next tree at placement: core 536, fab 312 | `route_first`; `cts_span` | b7e467b |
-| Skew per domain | at most 80 ps | routed: core 207 ps, fab 236 ps; next tree: core 217, fab 71 | `route_first`; `cts_span` | b7e467b |
+| Insertion delay per domain | at most 350 ps | tree stage, SS: core 455.5 ps, fab 307.9 ps; routed with an older tree: core 523, fab 448 | `cts_split`; `route_first` | be8d317; b7e467b |
+| Skew per domain | at most 80 ps | tree stage, SS: core 128.5 ps, fab 74.0 ps; with leaf pads (not routed): core 85.9, fab 52.5 | `cts_split`; `cts_leaf_pads` | be8d317; 7074730 |
 | Port registers about the domain mean | within 25 ps | routed: core 45 ps, fab 119 ps | `route_first` | b7e467b |
-| Setup at sign-off, func SS | no negative slack | -82.0 ps, 390 endpoints | `route_first`, signoff `slack` | b7e467b |
-| Hold at sign-off, func SS and FF | no negative slack | -128.9 ps SS, -105.6 ps FF (2,273 endpoints) | `route_first`, signoff `slack` | b7e467b |
-| Global route overflow | none | 33 gcells beside the ring pins, left to the detailed router (249 before the ring-layer reserve) | `route_first` | b7e467b |
-| Detailed route | no violation | 0 after 7 passes; signoff `routing` 5 of 5 | `route_first` | b7e467b |
+| Setup at sign-off, func SS | no negative slack | signoff on an older tree: -82.0 ps, 390 endpoints; flow after the ECO with extracted parasitics: +1.10 ps | `route_first`; `make_signoff_be8d317` | b7e467b; be8d317 |
+| Hold at sign-off, func SS and FF | no negative slack | signoff on an older tree: -128.9 ps SS, -105.6 ps FF; flow after the ECO, extracted: -0.52 ps | `route_first`; `make_signoff_be8d317` | b7e467b; be8d317 |
+| Global route overflow | none | 37 gcells, left to the detailed router (249 before the ring-layer reserve in `route_first`) | `make_signoff_be8d317` | be8d317 |
+| Detailed route | no violation | 0 after 7 passes, and 0 again after the ECO's route; signoff `routing` 5 of 5 on `route_first` | `make_signoff_be8d317`; `route_first` | be8d317; b7e467b |
 | GDS | the database's, checked | 246,243 instances, 1,002,312 vias, 2,743 of 2,743 ports labelled; DRC 3 of 3, LVS 7 of 7 | `route_first` | b7e467b |
 | Clock-pin slew and capacitance | Liberty and SDC limits | 261 clock pins over 320 ps at SS (worst 430 ps) | `route_first`, signoff `electrical` | b7e467b |
 | Idle power against full load | at most 20% | 5.2% (5.02 of 96.92 mW at TT, routed, extracted parasitics) | `route_first` (`make check-power`) | b7e467b |
-| Sign-off in both modes at SS and FF | SIGNOFF PASS | not signed off; groups run apart on the routed database, misses in `signoff/pending` | `route_first` | b7e467b |
+| Sign-off in both modes at SS and FF | SIGNOFF PASS | not signed off; groups run apart on the routed database of an older tree, misses in `signoff/pending`; the whole run from a clean checkout stopped before the command | `route_first`; `make_signoff_be8d317` | b7e467b; be8d317 |
 | Static IR drop | at most 3% per rail | not yet measured | | |
 
 ## Flat timing
@@ -62,20 +62,22 @@ It runs the reference model's tests, `signoff run signoff/erquy_dpe.toml --only 
 
     make signoff
 
-builds everything from the checkout: synthesis, floorplan, grid, scan swap, placement, scan stitching, repair, clock tree (`cts`), post-tree repair, global and detailed route (`route`), fill and the final database (`final`), the GDS (`gds`) and the hand-off views (`views`: GDS, LEF, Liberty for func and shift at SS, TT and FF, netlist, SPEF, SDC per mode). It then runs `signoff run signoff/erquy_dpe.toml` whole and the project's own checks: the trunk report at SS, TT and FF (`make trunk-report`), idle power (`make check-power`), SLVT share and utilization (`make check-cells`), the four-state reset check in Icarus (`make check-x`) and the scan shift simulation through every chain (`make check-scan`). An own check that misses its target is open while `signoff/pending` lists its key.
+builds everything from the checkout: synthesis, floorplan, grid, scan swap, placement, scan stitching, repair, clock tree (`cts`), post-tree repair, global and detailed route (`route`), the ECO on the routed database (`eco`: setup and hold repair with extracted parasitics, then a new detailed route), fill and the final database (`final`), the GDS (`gds`) and the hand-off views (`views`: GDS, LEF, Liberty for func and shift at SS, TT and FF, netlist, SPEF, SDC per mode). It then runs `signoff run signoff/erquy_dpe.toml` whole and the project's own checks: the trunk report at SS, TT and FF (`make trunk-report`), idle power (`make check-power`), SLVT share and utilization (`make check-cells`), the four-state reset check in Icarus (`make check-x`) and the scan shift simulation through every chain (`make check-scan`). An own check that misses its target is open while `signoff/pending` lists its key.
 
 Required tools, all installed on the build machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and rumur for `make model`. `build/` may be a link to a cache folder; every result is rebuilt from committed files.
 
 ## Open items
 
-- The routed database of `route_first` is functionally wrong: after the tree, SRAM clock pins behind fine-grained gates were hung on the nearest leaf of their branch, which could be another gate's, so the transmit register files were written under another enable (signoff `equiv`: 18 macro clock inputs differ; `rtl`; the workload fails on the final netlist, so `power` and `ir` cannot run). The tree stage at commit b7e467b gives each such pin its own copy of its own gate, and each ungated pin a leaf buffer of its register tree (run `cts_span`); it is not yet routed.
-- Clock trunk (own check `trunk`): routed, core 523 ps insertion and 207 ps skew, fab 448 ps and 236 ps, against 350 and 80; port registers 45 ps (core) and 119 ps (fab) from their mean against 25. With the tree of `cts_span`, fab meets both (312 ps, 71 ps) and core does not (536 ps, 217 ps). Three attempts are recorded (`cts_spines`, `cts_direct_gates`, `cts_span`). What limits the core: about 150 ps go to the hub and the wire from each branch driver to its root before the tree builder's own levels, and a few gate copies end behind the wire-repair buffers of the longest branches.
-- Timing at sign-off (`slack`): setup -82.0 ps at SS into a reorder bank's write data; hold -128.9 ps at SS and -105.6 ps at FF, 2,273 endpoints at FF, many of them scan links between flops on different gate copies. Hold repair with global-route parasitics was too slow to keep in the stage, and the ECO on the routed database is not written yet. Ordering each chain by clock gate as well as by place would shorten most scan links' skew.
-- Electrical: 261 clock pins over the 320 ps slew at SS behind direct-driving gate copies of the routed tree; the tree of `cts_span` copies gates by span.
-- Structure: 44 inputs that the specification leaves unread (CSR word-address bits 1:0, htrans bit 0, write-data bits above each register's width) still need their [[allow]] rows. Crossings: the configuration has no [[crossing]] entries yet (30 schemes drafted by the tool).
-- `make signoff` has not yet run from a clean checkout, and `signoff run` has not yet run whole on a routed database; this session ran its groups apart. The clocks check, gatesim and the TT and FF trunk reports on the routed database had not finished when this was written.
+- `make signoff` from a clean checkout (run `make_signoff_be8d317`) stopped at the final stage: the tree builder had left the clock pins of two reorder gates open (each at the same place as another gate on its net), and the final constraint check found their 9 registers unclocked. The tree stage now joins such pins to their nearest neighbour's leaf net and stops on any open clock pin (commit 4dbbd6c); the whole chain and `signoff run` have not yet run on it. Until then the sign-off figures in `signoff/pending` are those of `route_first`, whose tree was older and functionally wrong (SRAM clock pins on other gates' leaves: `equiv`, `rtl`, `power`, `ir`).
+- Clock trunk (own check `trunk`), core insertion: 455.5 ps at the tree stage (`cts_split`) against 350; fab 307.9 ps meets it. Four attempts are recorded (`cts_spines`, `cts_direct_gates`, `cts_span`, `cts_split`), and two tree-builder settings changed nothing (`cts_leaf_pads`). What limits it: the branch means themselves lie at about 380 ps, since the root mux, trunk buffer and hub gate take 82 ps, the branch driver and its 115 to 135 um wire to the tree's root another 80 to 120 ps, the tree builder's four or five levels about 130 ps, and the fine-grained gate 30 to 60 ps; the latest merge registers sit behind two of the tree builder's wire-repair buffers.
+- Skew: core 128.5 ps, fab 74.0 ps at the tree stage (`cts_split`); the leaf pads (commit 7074730, not yet routed) gave 85.9 and 52.5 ps there (`cts_leaf_pads`), against 80. Port registers: 45 ps (core) and 119 ps (fab) from their mean on `route_first`, against 25; on the tree of `cts_leaf_pads` the rx_axis port registers sit about 89 ps after the early reference register at SS, which also gives the worst hold misses before repair.
+- Hold: the post-tree repair inserts 16,287 hold buffers (+4.5% area) for 8,396 endpoints, about a third of them scan inputs; the leaf pads did not lower the count of misses before repair (6,630 against 6,106). The ECO on the routed database then took hold from -29.6 to -0.5 ps (flow, extracted).
+- Electrical: on `route_first`, 261 clock pins over the 320 ps slew at SS behind gate copies that drove registers up to 148 um away; the gate groups by span (`cts_split`) remove those, not yet confirmed by sign-off.
+- Structure and crossings pass on the netlist of `route_first` with the [[allow]] and [[crossing]] entries (run with `--only structure,crossings`); crossings inside the transmit and receive register files, which take both clocks, are not judged by the command and rest on the bench.
+- `record`: no runs/signoff.csv yet, since no whole run has passed.
 - Two mutant survivors cannot be seen at the ports: `dpe_axi_rd` line 212 (SLVERR against DECERR, which the specification reports alike) and `dpe_rx_check` line 460 (a register that reloads the same value on every beat).
 - Two branches stay uncovered: `dpe_cdc_fifo` line 104 (a defensive clamp that equal synchronizer depths make unreachable in simulation) and the else branch of `dpe_reorder` line 200 (reachable, but only with a one-cycle read stall lined up to a row, which the ports do not control).
 - `tx_axis_tready` reaches the transmit segmenter's ready logic through three gates, and `csr_hsel` and `m_axi_wready` through two gates and an inverter; every other input has at most two levels before a flop, and every output comes from a flop or is a listed constant.
-- The idle-power check (5.2% on the routed database) takes its combinational share from the tool's propagation, not from simulation, and its activity comes from the RTL bench, so the routed netlist's SRAM clock fault above does not show in it.
-- The floorplan's own sizing gave 51.7% utilization after the tree and repairs; the next floorplan takes the RTL-freeze outline (core 326.8 x 163.4 um).
+- The idle-power check (5.2% on `route_first`) takes its combinational share from the tool's propagation, not from simulation, and its activity comes from the RTL bench.
+- The ECO stage's detailed route routes the whole block again (51 minutes), because the router, given global routes for every net, reroutes every net; a trial that gave it guides for two nets only, with the other wires kept, reported over a million violations and was stopped.
+- The floorplan's own sizing gave 51.7% utilization after the tree and repairs on `route_first`; the next floorplan takes the RTL-freeze outline (core 326.8 x 163.4 um).
