@@ -7,6 +7,8 @@ SIGNOFF_CONFIG := signoff/erquy_dpe.toml
 export TMPDIR := /tmp
 SIGNOFF_CORES ?= 8
 
+# The views' folder is named here, since the sign-off rules, read before mk/views.mk, use it in prerequisites.
+VIEWS_DIR ?= $(BUILD)/views
 include $(sort $(wildcard mk/*.mk))
 
 # SIGNOFF

@@ -419,7 +419,8 @@ foreach entry $macro_clocks {
   incr macro_copies
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clock_macro_leaf_$macro_copies"]
   [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  set buffer_net [odb::dbNet_create $block "clock_macro_leaf_$macro_copies"]
+  # The net's name differs from the buffer's: a netlist may not give a cell and a wire one name.
+  set buffer_net [odb::dbNet_create $block "clock_macro_leaf_net_$macro_copies"]
   [$buffer findITerm Y] connect $buffer_net
   $iterm connect $buffer_net
   lassign [outside_macros [expr {round($pin_x)}] [expr {round($pin_y)}]] x y
