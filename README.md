@@ -19,10 +19,10 @@ Figures come from the run named in each row; runs are recorded in `runs/`. Figur
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `ci_41d4f9e` | 41d4f9e |
 | core_clk setup at placement, ideal clocks | WNS at least -50 ps | +19.7 ps | `rtl_freeze_place` | 8f33cb5 |
 | fab_clk setup at placement, ideal clocks | WNS at least -45 ps | +71.4 ps | `rtl_freeze_place` | 8f33cb5 |
-| Placed cells after global route | 50,000 planned, 100,000 ceiling | 94,664 (taps included) | `route_first` | b7e467b |
-| Standard-cell area after global route | (outline at 50%, 2:1) | 13,293 um2; macros 13,406 um2; outline 326.8 x 163.4 um | `route_first` | b7e467b |
-| Utilization of the core | 50% | 51.7% of 321.35 x 160.65 um | `route_first` | b7e467b |
-| SLVT share of cells | at most 28% | 2.63% (routed) | `route_first` (`make check-cells`) | b7e467b |
+| Placed cells, routed | 50,000 planned, 100,000 ceiling | 100,237 (taps included; fill and decap left out), of them 16,287 hold buffers; 94,664 on `route_first` | `make_signoff_be8d317` (patched; `make check-cells`) | be8d317 |
+| Standard-cell area | (outline at 50%, 2:1) | routed: 14,053 um2, macros 13,406 um2 (50% and 2:1 would give 331.4 x 165.7 um); RTL-freeze outline 326.8 x 163.4 um from `route_first` (13,293 um2) | `make_signoff_be8d317` (patched); `route_first` | be8d317; b7e467b |
+| Utilization of the core | 50% | 53.2% of 321.35 x 160.65 um (51.7% on `route_first`) | `make_signoff_be8d317` (patched) | be8d317 |
+| SLVT share of cells | at most 28% | 2.87% of cells, 2.63% of area (routed) | `make_signoff_be8d317` (patched; `make check-cells`) | be8d317 |
 | Scan chains | every flop on a chain, none ending on a synchronizer | 17,949 flops on 8 chains (2,546 to 2,547 core, 1,335 fab); shift simulation on the final netlist: 22,939 bits, 0 mismatches | `route_first` (`make check-scan`) | b7e467b |
 | No control output unknown after reset | Icarus four-state run | pass, 0 unknown controls | `make check-x` | 64d821a |
 | Gate clock-pin arrivals | within 20 ps | 0.5 ps at SS | `cts_direct_gates`, `cts_span` | b7e467b |
