@@ -15,6 +15,8 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 # Hold is repaired to a few ps above sign-off's bar, which reads the same extraction.
 set eco_hold_margin 5
+# Slew is repaired to 10% inside Liberty's limit, the routed slews of run make_signoff_be8d317 being at most 10% over it.
+set eco_slew_margin 10
 
 # EXTRACTION
 # The kit's rules hold one RC corner, so one SPEF serves both timing corners.
@@ -46,6 +48,9 @@ foreach layer {M4 M6} {
   set_global_routing_layer_adjustment $layer $ring_layer_adjustment
 }
 global_route -start_incremental
+# The routed wires leave a few long nets over the slew limit, which the estimate before routing did not show; the
+# margin keeps them under it after the new detailed route.
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 

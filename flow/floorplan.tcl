@@ -359,6 +359,22 @@ foreach inst [$block getInsts] {
     lappend hub [$clock_driver getInst]
   }
 }
+# The scan clock's pin stands beside core_clk's and feeds both root muxes, so one buffer in the hub drives them and
+# the port sees a single known input, as the ports that placement buffers do.
+set scan_clock_net [[$block findBTerm scan_clk] getNet]
+set scan_clock_loads [$scan_clock_net getITerms]
+if {[llength $scan_clock_loads] != 2 || [llength [lsearch -all -glob [lmap iterm $scan_clock_loads {[$iterm getInst] getName}] *u_mux_*]] != 2} {
+  error "scan_clk should reach the two root muxes only"
+}
+set scan_clock_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_buffer_master] scan_clk_port_buffer]
+set scan_clock_buffered [odb::dbNet_create $block scan_clk_port_buffered]
+foreach iterm $scan_clock_loads {
+  $iterm disconnect
+  $iterm connect $scan_clock_buffered
+}
+[$scan_clock_buffer findITerm A] connect $scan_clock_net
+[$scan_clock_buffer findITerm Y] connect $scan_clock_buffered
+lappend hub $scan_clock_buffer
 if {[llength [lsearch -all -glob [lmap inst $hub {$inst getName}] *u_gate_*]] != 5} {
   error "the gate hub needs exactly five gates u_gate_*"
 }

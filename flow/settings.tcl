@@ -59,6 +59,8 @@ set fine_gate_sizes {8 ICGx2 16 ICGx4 24 ICGx5}
 set clone_group 16
 set clone_span 25.0
 set pad_buffer BUFx4_ASAP7_75t_SL
+# The scan clock's port buffer drives the wire from the north edge to the fab root mux at the south.
+set scan_clock_buffer_master BUFx12f_ASAP7_75t_SL
 set pad_tolerance 15.0
 set register_pad_buffer BUFx12f_ASAP7_75t_SL
 set register_pad_limit 10
