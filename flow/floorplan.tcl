@@ -384,6 +384,8 @@ place_in_window $hub [lrepeat [llength $hub] [expr {$core_margin + $core_height 
 puts "gate hub: [join [lmap inst $hub {$inst getName}] {, }]"
 
 # CHECKS
+# The scan clock's port buffer was created after the supplies were first connected.
+global_connect
 flow_check_macros
 flow_check_supplies
 flow_check_constrained

@@ -3,7 +3,12 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # COARSE AND FINE SYNTHESIS
-synth -flatten -top $::env(DESIGN_NAME) -run :fine
+# Register arrays become flip-flops word by word before the coarse passes, which would otherwise merge an array's
+# words into wider ones and name each flip-flop after the wide word, not after the element and bit that it holds.
+synth -flatten -top $::env(DESIGN_NAME) -run :coarse
+memory_collect
+memory_map
+synth -flatten -top $::env(DESIGN_NAME) -run coarse:fine
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 synth -top $::env(DESIGN_NAME) -run fine: -noabc
