@@ -126,7 +126,7 @@ East column       x 234 to 300, y 40 to 150    receive check at the top, merge a
 
 - The ring band is the south 40 um. Ring pins alternate M4 and M6 with bit 0 at the south, at the same y on both edges, 0.064 um apart. The ring stages stand in placed columns at about 0.3 and 0.7 of the width. The core_clk trunk and hub stay in the north strip, so the ring crosses neither.
 - Each 16 um pin channel between facing banks holds one pair's write data, hold buffers and first read register. The banks' clock pins face the north strip.
-- Signals use M1 to M7, north-south buses M5 and M7, the ring M4 and M6. The power grid is M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh, whose M9 straps are the block's supply pins. Sparse M7 straps (0.544 um every 21.6 um, about 5% of the M7 tracks) join M6 to M8, because the grid generator cannot via M6 straight to M8.
+- Signals use M1 to M7, north-south buses M5 and M7, the ring M4 and M6. The power grid is M1 and M2 rails, M5 and M6 straps and an M8 and M9 mesh, whose M9 straps are the block's supply pins. M7 straps (0.544 um every 10.8 um, about 10% of the M7 tracks) join M6 to M8, because the grid generator cannot via M6 straight to M8; M7, M8 and M9 straps stand every 10.8 um, since at 21.6 um the static drop at the register files came to 5.6% against 3% (run ``ir_straps``).
 - At 80,608 placed cells and 50% utilization the first floorplans came out at a core of 321 x 160 um (run ``rtl_repair_5``); the outline is fixed at RTL freeze.
 
 RTL freeze

@@ -5,16 +5,20 @@ flow_read_sdc
 # CORE GRID
 # M1 and M2 rails follow the rows, M5 and M6 straps carry them across the macros' rows, and the M8 and M9 mesh spreads
 # the supply from the M9 straps, which are the block's supply pins. pdngen cannot join M6 to M8 without a landing on
-# M7, so sparse M7 straps under the M9 straps make that step.
+# M7, so M7 straps under the M9 straps make that step.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 2.0
+# The upper straps stand at 10.8 um: at 21.6 um the few M6 to M7 to M8 crossings above each register file carried
+# its current, and the static drop there came to 5.6% (run ir_straps, which rebuilt the grid on the routed database of
+# make_signoff_be8d317: 5.63% at 21.6 um, 3.13% with M7 at 10.8 um, 2.68% with M7 and M8, 2.54% with M7, M8 and M9).
+# M7 carries 1.6% of the global router's demand, so the straps cost its signals little.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch $upper_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch $upper_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch $upper_strap_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -58,6 +58,8 @@ set fine_gate_sizes {8 ICGx2 16 ICGx4 24 ICGx5}
 # their box), is copied, so that no copy has more than clone_group registers or a wider span.
 set clone_group 16
 set clone_span 25.0
+# M7, M8 and M9 supply straps, one pair per pitch.
+set upper_strap_pitch 10.8
 set pad_buffer BUFx4_ASAP7_75t_SL
 # The scan clock's port buffer drives the wire from the north edge to the fab root mux at the south.
 set scan_clock_buffer_master BUFx12f_ASAP7_75t_SL
