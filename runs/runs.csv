@@ -26,3 +26,5 @@ cts_split,2026-12-25,be8d317,cts,,,,,,,,,gate groups cut by count and span and g
 cts_leaf_pads,2026-12-25,be8d317,cts,,,,,,,,,trial: leaf pads to the domain mean (1106 BUFx4): core skew 85.9 ps fab 52.5 ps; insertion unchanged; hold misses before repair 6630 against 6106; worst are port registers 89 ps after the mean-arrival reference
 make_signoff_be8d317,2026-12-25,be8d317,eco,1.1,,0.0,-0.5,37,0,12040,79727,clean checkout make signoff: routed and ECO-repaired (setup +1.10 ps hold -0.52 ps extracted in the flow) then stopped at the final constraint check: 9 registers unclocked behind two gate clock pins that the tree builder left open; 16287 hold buffers after the tree
 make_signoff_be8d317_patched,2026-12-25,be8d317,final,259.3,,0.0,-17.6,,0,,,two open gate clock pins joined by hand and routed again; signoff timing: setup met both modes SS FF; hold -17.6 ps (1 port path) and shift -8.8 ps; equiv structure crossings power pass; rtl ir electrical open; trunk SS core 434.4 ps skew 121.1 ps fab 319.3 ps 94.9 ps
+rtl_names,2026-12-25,be9385f,floorplan,,,,,,,,,synthesis maps register arrays to flip-flops before the coarse passes so each keeps its element's name; signoff --only rtl on the floorplan database: PASS 7 of 7 (179 of 57997 points on random cycles)
+ir_straps,2026-12-25,be8d317,final,,,,,,,,,grid rebuilt on the routed database of make_signoff_be8d317; static VDD drop at SS with 0.2 activity: 5.63% with M7 M8 M9 every 21.6 um; 2.54% with all three every 10.8 um; taken into flow/pdn.tcl at 4c9c026
