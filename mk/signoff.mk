@@ -3,6 +3,8 @@
 # checks. An own check that misses its target is open, not failed, while signoff/pending lists its key (a key
 # without a colon); any other miss fails the target.
 SIGNOFF_OUT ?= $(BUILD)/signoff/erquy_dpe
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which the check 'record' compares later runs with.
+SIGNOFF_FLAGS ?=
 TRUNK_CORNERS = slow typical fast
 OWN_CHECKS = trunk power cells xcheck scan
 
@@ -24,7 +26,7 @@ trunk-report: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/erquy_dpe.spef
 	exit $$failed
 
 signoff-command: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/erquy_dpe.log; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/erquy_dpe.log; \
 	exit $${PIPESTATUS[0]}
 
 # Each own check runs even when one before it fails; the verdict reads signoff/pending.
