@@ -69,6 +69,16 @@ set register_pad_limit 10
 set pad_rounds 12
 # Leaf drivers whose sinks arrive more than leaf_pad_tolerance ps before their domain's mean get a pad, one a round.
 set leaf_pad_buffer BUFx4_ASAP7_75t_SL
+# Leaf buffers with a register over leaf_split_slew ps of slew at SS have their registers cut into groups, each behind a buffer.
+set leaf_split_slew 90.0
+set leaf_split_group 8
+set leaf_split_span 20.0
+set leaf_split_buffer BUFx4f_ASAP7_75t_SL
+# Leaf drivers whose registers arrive more than late_tolerance ps after the domain's mean move to an earlier net of their branch within late_radius um.
+set late_tolerance 25.0
+set late_radius 60.0
+set late_loads 3
+set late_rounds 4
 set leaf_pad_tolerance 12.0
 set leaf_pad_rounds 4
 set tree_root_buffer BUFx12f_ASAP7_75t_SL
