@@ -28,4 +28,4 @@ make_signoff_be8d317,2026-12-25,be8d317,eco,1.1,,0.0,-0.5,37,0,12040,79727,clean
 make_signoff_be8d317_patched,2026-12-25,be8d317,final,259.3,,0.0,-17.6,,0,,,two open gate clock pins joined by hand and routed again; signoff timing: setup met both modes SS FF; hold -17.6 ps (1 port path) and shift -8.8 ps; equiv structure crossings power pass; rtl ir electrical open; trunk SS core 434.4 ps skew 121.1 ps fab 319.3 ps 94.9 ps
 rtl_names,2026-12-25,be9385f,floorplan,,,,,,,,,synthesis maps register arrays to flip-flops before the coarse passes so each keeps its element's name; signoff --only rtl on the floorplan database: PASS 7 of 7 (179 of 57997 points on random cycles)
 ir_straps,2026-12-25,be8d317,final,,,,,,,,,grid rebuilt on the routed database of make_signoff_be8d317; static VDD drop at SS with 0.2 activity: 5.63% with M7 M8 M9 every 21.6 um; 2.54% with all three every 10.8 um; taken into flow/pdn.tcl at 4c9c026
-cts_late_leaves,2026-12-25,d17cc3d,cts,,,-469.4,-57.1,,,,,trial at the tree stage on the tree builder's database of make_signoff_4c9c026: leaf splits (15 nets 65 BUFx4f) and late leaves (85 drivers moved); core 382.0-475.7 ps against 382.7-501.5; fab 279.8-347.1 against 279.4-360.8; worst register-tree leaf slew 84 ps against 234 at SS
+cts_late_leaves,2026-12-25,8be1e1c,cts,,,-469.4,-57.1,,,,,trial at the tree stage on the tree builder's database of make_signoff_4c9c026: leaf splits (15 nets 65 BUFx4f) and late leaves (85 drivers moved); core 382.0-475.7 ps against 382.7-501.5; fab 279.8-347.1 against 279.4-360.8; worst register-tree leaf slew 84 ps against 234 at SS
