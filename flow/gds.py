@@ -34,11 +34,15 @@ components = re.findall(r"^\s*- (\S+) (\S+)", section("COMPONENTS"), re.M)
 masters = sorted({master for _, master in components})
 pins = re.findall(r"^\s*- (\S+) \+ NET", section("PINS"), re.M)
 
-# A via in a route follows a point, as in "( 100 200 ) VIA12".
+# A via in a route follows a point, as in "( 100 200 ) VIA12", and a stack of vias at one point follows it name
+# after name, as in "( 100 200 ) VIA23 VIA12". Every word after a point up to the next point or keyword is a via.
 via_uses = {}
+route_keywords = ("NEW", "RECT", "MASK", "VIRTUAL", "SHAPE", "STYLE", "ROUTED", "FIXED", "COVER", "USE", "WIDTH", "DO", "BY", "STEP")
 for routes in (section("SPECIALNETS"), section("NETS")):
-    for name in re.findall(r"\)\s+([A-Za-z]\S*)", routes):
-        if name not in ("NEW", "RECT", "MASK", "VIRTUAL"):
+    for run in re.findall(r"\)((?:\s+[A-Za-z][^\s()]*)+)", routes):
+        for name in run.split():
+            if name in route_keywords or name.startswith("+") or name == ";":
+                break
             via_uses[name] = via_uses.get(name, 0) + 1
 
 # TECHNOLOGY FILE
