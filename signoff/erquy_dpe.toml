@@ -111,13 +111,13 @@ reason = "each raw reset is asserted asynchronously and released through its dom
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_ctrl.core_srst", "u_clock_ctrl.fab_srst", "u_tx_fifo.u_sync_read_reset.q"]
-reason = "a domain's synchronized reset reaches the other domain only through that domain's reset synchronizers, which release the crossing FIFO and queue pointers and the reset echo (implementation plan, Resets)"
+from = ["u_clock_ctrl.core_srst", "u_clock_ctrl.fab_srst", "u_rdreq_queue.u_sync_write_reset.q"]
+reason = "a domain's synchronized reset reaches the other domain only through that domain's reset synchronizers, which release the crossing FIFO and queue pointers and the reset echo (implementation plan, Resets); the fab-side reset synchronizers of the FIFOs and queues all sample the same reset, and synthesis keeps one of them, here under the name of the read-request queue's"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rdreq_queue.read_gray", "u_rdreq_queue.write_gray", "u_wrreq_queue.read_gray", "u_wrreq_queue.write_gray", "u_rdst_queue.read_gray", "u_rdst_queue.write_gray", "u_wrst_queue.read_gray", "u_wrst_queue.write_gray", "u_rx_fifo.read_gray", "u_rx_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.write_gray"]
-reason = "Gray-coded read and write pointers of the crossing FIFOs and queues, one bit changing per increment"
+from = ["u_rdreq_queue.read_gray", "u_rdreq_queue.write_gray", "u_wrreq_queue.read_gray", "u_wrreq_queue.write_gray", "u_rdst_queue.read_gray", "u_rdst_queue.write_gray", "u_wrst_queue.read_gray", "u_wrst_queue.write_gray", "u_rx_fifo.read_gray", "u_rx_fifo.write_gray", "u_tx_fifo.read_gray", "u_tx_fifo.write_gray", "u_rdst_queue.write_pointer[2]", "u_wrreq_queue.write_pointer[2]", "u_wrst_queue.read_pointer[2]", "u_wrst_queue.write_pointer[2]"]
+reason = "Gray-coded read and write pointers of the crossing FIFOs and queues, one bit changing per increment; a Gray pointer's top bit equals its binary pointer's, and synthesis keeps one register for both, in four queues under the binary name"
 
 [[crossing]]
 scheme = "synchroniser"
