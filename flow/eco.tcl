@@ -16,7 +16,14 @@ set block [ord::get_db_block]
 # Hold is repaired to a few ps above sign-off's bar, which reads the same extraction.
 set eco_hold_margin 5
 # Slew is repaired to 10% inside Liberty's limit, the routed slews of run make_signoff_be8d317 being at most 10% over it.
+# Setup is repaired to 40 ps above the bar: the new detailed route after the repair took the worst setup from +1.2 to
+# -37.7 ps in run make_signoff_4c9c026 (long nets rerouted on other tracks and layers).
+set eco_setup_margin 40
 set eco_slew_margin 10
+# Test-enable nets of clock gates over the slew limit: groups of at most 8 pins within 30 um, each behind a BUFx4f.
+set eco_enable_group 8
+set eco_enable_span 30.0
+set eco_enable_buffer BUFx4f_ASAP7_75t_SL
 
 # EXTRACTION
 # The kit's rules hold one RC corner, so one SPEF serves both timing corners.
@@ -51,7 +58,61 @@ global_route -start_incremental
 # The routed wires leave a few long nets over the slew limit, which the estimate before routing did not show; the
 # margin keeps them under it after the new detailed route.
 repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+
+# TEST-ENABLE NETS
+# The copies of a fine-grained gate share its scan_en net, which then spans up to 110 um; repair_design leaves the
+# nets that feed clock gates' enables alone, and in run make_signoff_4c9c026 16 gate test-enable pins stood at up to
+# 378 ps against 320 after it. Each such net with a pin over the margin's slew has its loads cut at the median across
+# the wider side of their box until each group has at most eco_enable_group pins within eco_enable_span um, each
+# group behind a buffer at its centre.
+proc eco_enable_groups {terms} {
+  set xs [lmap iterm $terms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $terms {lindex [[$iterm getInst] getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $terms] <= 1 || ([llength $terms] <= $::eco_enable_group && ($width + $height) / double($::dbu) <= $::eco_enable_span)} {
+    return [list $terms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered [lmap entry [lsort -integer -index 0 [lmap iterm $terms {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]] {lindex $entry 1}]
+  set split [expr {[llength $ordered] / 2}]
+  return [concat [eco_enable_groups [lrange $ordered 0 [expr {$split - 1}]]] [eco_enable_groups [lrange $ordered $split end]]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set enable_limit [expr {320.0 * (1.0 - $eco_slew_margin / 100.0)}]
+set enable_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach pin {SE ENA} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] in $enable_nets} continue
+    if {[get_property [get_pins "[$inst getName]/$pin"] slew_max_rise] > $enable_limit} {
+      lappend enable_nets [$net getName]
+    }
+  }
+}
+set enable_buffers 0
+foreach name $enable_nets {
+  set net [$block findNet $name]
+  set terms [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  foreach group [eco_enable_groups $terms] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    incr enable_buffers
+    insert_buffer -buffer_cell $eco_enable_buffer \
+      -load_pins [lmap iterm $group {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+      -location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]] \
+      -buffer_name eco_enable_$enable_buffers -net_name eco_enable_$enable_buffers
+  }
+}
+puts "test-enable nets split: [llength $enable_nets], buffers $enable_buffers"
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 
 # PLACEMENT
