@@ -149,16 +149,13 @@ foreach net [$block getNets] {
 }
 puts "ECO cells new or resized $touched, detailed wires removed from $rerouted nets"
 
-# DETAILED ROUTE
-detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
-check_antennas
-
-# CHECKS
-eco_extract eco_after
-puts "ECO after"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# HAND-OVER
+# The detailed route runs in a session of its own (flow/eco_route.tcl) from the guides written here, as the route
+# stage does. Run in this session from the global router's routes in memory, it left every minimum-area patch out:
+# the database of run make_signoff_4c9c026 had none against 157,669 after the first detailed route, and the sign-off
+# rule deck found 28,037 M2 minimum-area markers on it.
+write_guides $flow_dir/eco.guide
 global_connect
 flow_check_supplies
-flow_write_db eco
+flow_write_db eco_placed
+

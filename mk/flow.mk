@@ -67,7 +67,7 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/groute.stamp FORCE
 	$(call flow_stamp,flow/droute.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.stamp FORCE
-	$(call flow_stamp,flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
+	$(call flow_stamp,flow/eco.tcl flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
 
 # SYNTHESIS
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command line, where it wins. The two kit
@@ -116,6 +116,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/groute.odb
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp | $(FLOW_DIR)/route.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_DIR)/eco_route.log flow/eco_route.tcl
 
 # CHECKS
 check-floorplan: $(FLOW_DIR)/place.odb

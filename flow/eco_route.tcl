@@ -1,0 +1,31 @@
+# ECO DETAILED ROUTE
+# The block placed and repaired by flow/eco.tcl, with every signal's detailed wires removed, is routed again from
+# that stage's guides, then extracted and timed once more.
+set ::flow_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+read_db $flow_dir/eco_placed.odb
+set ::clock_tree_built 1
+flow_read_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# DETAILED ROUTE
+read_guides $flow_dir/eco.guide
+detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+check_antennas
+
+# CHECKS
+# The kit's rules hold one RC corner, so one SPEF serves both timing corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/eco_after.spef
+foreach corner $::flow_corners {
+  read_spef -corner $corner $flow_dir/eco_after.spef
+}
+puts "ECO after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+global_connect
+flow_check_supplies
+flow_write_db eco

@@ -2,7 +2,7 @@
 
 Erquy-DPE is the data protection engine of one 200 Gb/s fabric port of an NVMe-over-fabrics storage controller. On transmit it reads 512-byte blocks from memory, adds the T10 protection field (CRC-16 guard, application tag, reference tag) and sends 1 KiB packets with a CRC-32 ICRC. On receive it checks the ICRC, reorders packets in a 32 KiB buffer, merges partial guards, checks guard and tags, strips the protection field and writes the data to memory. It is one flat ASAP7 block, `erquy_dpe`, with core_clk at 1.0 GHz, fab_clk at 1.1 GHz, 13 SRAM macros and a regionally gated clock trunk.
 
-**Status: not signed off. RTL frozen at commit 8f33cb5.** `make signoff` has run once from a clean checkout (run `make_signoff_be8d317`): it routed the block with the current tree, repaired it by ECO on the routed database, and stopped at the final stage's own constraint check on 9 registers whose gate clock pins the tree builder had left open. The tree stage now joins such pins (commit 4dbbd6c), not yet rerun through make. On that database, patched by hand in the same way and routed again, `signoff run --only timing` and `--only logic,power,ir` give: setup met in both modes at SS and FF; hold short by at most 17.6 ps on a few port and scan paths; equiv, structure, crossings, parasitics, corners and power passing; rtl, ir and electrical open. The whole `signoff run` has not yet run on a routed database of the current tree. See Open items and `signoff/pending`.
+**Status: not signed off. RTL frozen at commit 8f33cb5.** `make signoff` has run from a clean checkout of commit 4c9c026 (run `make_signoff_4c9c026`) through synthesis, placement, the tree, routing, the ECO, the final database, GDS, the hand-off views, the whole `signoff run` in func and shift at SS, TT and FF, and the project's own checks. The run stopped once at the GDS stage's own via count, which was wrong for stacked vias; the corrected check (commit 02fc7ca) was applied to that checkout and the run resumed from the GDS stage. The sign-off verdict is SIGNOFF FAIL: 16 groups pass, among them equiv, structure, bench, coverage, mutants, power, parasitics, corners, sdc, constrained and exceptions; rtl, gatesim, ir and goals pass every item and failed only on pending rows that the run made stale; crossings failed on names that the new synthesis keeps and passes with the corrected configuration (commit 5f1dc10); routing, drc and lvs fail, slack, clocks and electrical are open. Every miss stands in `signoff/pending` and under Open items.
 
 ![Placement of the routed database of run route_first: reorder banks in the middle row with their pin channels (yellow, soft blockages), fragment SRAM at the east, register files in the south band, ring stage columns in the south band](runs/route_first_placed.png)
 
@@ -68,17 +68,19 @@ Required tools, all installed on the build machine: the `signoff` command (the p
 
 ## Open items
 
-- `make signoff` from a clean checkout (run `make_signoff_be8d317`) stopped at the final stage: the tree builder had left the clock pins of two reorder gates open (each at the same place as another gate on its net), and the final constraint check found their 9 registers unclocked. The tree stage now joins such pins to their nearest neighbour's leaf net and stops on any open clock pin (commit 4dbbd6c), and names the SRAM leaf buffers' nets apart from the buffers (commit 977f814), after Yosys refused a netlist that shared them; neither has run through make yet. The figures marked "patched" come from that run's database with both mended by hand and routed again; the layout, DRC, LVS, gatesim, clocks and function groups were not run on it.
-- `rtl`: 80 macro inputs, 59 outputs and 6,021 register next states differ from the RTL over the check's random runs, and 496 RTL registers have no partner, while `equiv` passes on the same netlist. The earlier reading (mis-clocked register files on `route_first`) was wrong; the cause is not yet found.
-- Static IR drop 5.60% against 3%, worst at the east receive register file in the south band; not yet studied.
-- Hold: a few port and scan paths short by at most 17.6 ps at sign-off, which the ECO's own repair (5 ps margin on the flow's extraction) does not reach. Slew: 42 data pins at SS over 320 ps by at most 17 ps, and the scan_clk port reaches its root mux with no buffer.
-- Clock trunk (own check `trunk`), core insertion: 434.4 ps routed at SS (339.7 ps at TT) against 350; fab 319.3 ps meets it. Five attempts are recorded (`cts_spines`, `cts_direct_gates`, `cts_span`, `cts_split`, and two tree-builder settings in `cts_leaf_pads`). What limits it: the branch means themselves lie at 350 to 375 ps routed, since the root mux, trunk buffer and hub gate take 73 ps, the branch driver and its 115 to 135 um wire to the tree's root another 80 to 120 ps, the tree builder's four or five levels about 130 ps, and the fine-grained gate 30 to 60 ps; the latest merge registers sit behind two of the tree builder's wire-repair buffers.
-- Skew: routed core 121.1 ps (merge) and fab 94.9 ps; the leaf pads (commit 7074730, not yet routed) gave 85.9 and 52.5 ps at the tree stage. Port registers 48.0 ps (core) and 44.9 ps (fab) from their mean against 25.
-- Hold repair after the tree inserts 16,287 hold buffers (+4.5% area) for 8,396 endpoints, about a third of them scan inputs; the leaf pads did not lower the count of misses before repair (6,630 against 6,106 in `cts_leaf_pads`).
-- `record`: no runs/signoff.csv yet, since no whole run has passed.
+Figures from run `make_signoff_4c9c026` unless another run is named.
+
+- Routing, DRC and LVS. The ECO stage's detailed route, run in the same session as its repair from the global router's routes in memory, left out every minimum-area patch (0 in the ECO's database against 157,669 after the first detailed route), and the sign-off rule deck found 28,037 M2 minimum-area markers and some 10,000 corner-spacing markers on M2 to M5 although the router counted 0 violations. The ECO's detailed route now runs in a session of its own from written guides, as the route stage does (flow/eco_route.tcl); a trial on this run's route database is recorded in `runs/` if it finished. Separately, 9 M2 wire ends are lost between the database and the GDS: each route ends on a point 3 nm past the one before with no extension, which OpenDB draws with the previous point's extension and KLayout's DEF reader does not; cause found, not fixed.
+- Setup func SS -37.7 ps (41 endpoints): the ECO met setup on the extracted route (+1.2 ps) and its new detailed route then lengthened long nets. The ECO now repairs setup with a 40 ps margin (commit e324adb), not yet run through make. Hold is -2.9 ps at FF in both modes (2 scan inputs).
+- Electrical: 16 clock-gate test-enable pins at up to 378 ps against 320 at SS, on scan_en nets that a gate's copies share and that repair_design does not touch; the ECO now splits them (commit e324adb; 5 nets, 35 buffers in a trial on this run's route), not yet routed.
+- Clocks: 159 clock pins over 60 ps of slew at TT (worst 204 ps) under register-tree leaves that drive registers up to 100 um apart. The tree stage now splits such leaves and moves late leaf drivers to earlier nets of their branch (commit 8be1e1c, run `cts_late_leaves`: at the tree stage the core's latest register 501.5 to 475.7 ps, the fab's 360.8 to 347.1 ps, the worst register-tree leaf slew 234 to 84 ps), not yet routed.
+- Clock trunk (own check `trunk`), routed at SS: core insertion 483.9 ps (381.7 ps at TT) against 350, core skew 144.8 ps against 80 (branches on 124.5, merge 103.9, reorder 97.1 ps); fab 349.1 ps and 78.4 ps, both met; port registers 25.7 ps (fab, SS) and 26.2 ps (core, FF) from their mean against 25. Seven attempts are recorded (`cts_spines`, `cts_direct_gates`, `cts_span`, `cts_split`, two tree-builder settings in `cts_leaf_pads`, `cts_late_leaves`). What limits it: the root mux, hub driver and hub gate take about 95 ps at SS and the branch driver with its pads another 20 to 65 ps before the tree builder's root; the tree builder's level buffers, legalized around the reorder banks, zig-zag (one merge twig runs 135 um east and back), and a gate with 16 registers adds 40 to 80 ps.
+- `record`: no runs/signoff.csv; `make signoff SIGNOFF_FLAGS=--record` writes it.
+- The clean checkout of the run lay outside the project's folder, so `lock` was not applicable there; it passes in the function checks that CI runs.
+- The rtl check leaves 591 signals out because they stay X in the RTL's random cycles (m_axi_awaddr[9] and on), and rests 177 of 57,997 points on random cycles.
 - Two mutant survivors cannot be seen at the ports: `dpe_axi_rd` line 212 (SLVERR against DECERR, which the specification reports alike) and `dpe_rx_check` line 460 (a register that reloads the same value on every beat).
 - Two branches stay uncovered: `dpe_cdc_fifo` line 104 (a defensive clamp that equal synchronizer depths make unreachable in simulation) and the else branch of `dpe_reorder` line 200 (reachable, but only with a one-cycle read stall lined up to a row, which the ports do not control).
 - `tx_axis_tready` reaches the transmit segmenter's ready logic through three gates, and `csr_hsel` and `m_axi_wready` through two gates and an inverter; every other input has at most two levels before a flop, and every output comes from a flop or is a listed constant.
-- The idle-power check (5.2% on `route_first`) takes its combinational share from the tool's propagation, not from simulation, and its activity comes from the RTL bench.
-- The ECO stage's detailed route routes the whole block again (51 minutes), because the router, given global routes for every net, reroutes every net; a trial that gave it guides for two nets only, with the other wires kept, reached over a million violations and was stopped.
-- The floorplan's own sizing gave 51.7% utilization after the tree and repairs on `route_first`; the next floorplan takes the RTL-freeze outline (core 326.8 x 163.4 um).
+- The idle-power check takes its combinational share from the tool's propagation, not from simulation, and its activity comes from the RTL bench.
+- The ECO's detailed route routes the whole block again (54 minutes in this run), because the router, given global routes for every net, reroutes every net.
+- The floorplan keeps its own sizing (core 321.25 x 160.65 um); with this run's cell area the cells and macros fill 53.6% of it.
