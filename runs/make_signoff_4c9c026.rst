@@ -74,8 +74,11 @@ Reading
 - Slew: the copies of a fine-grained gate share the gate's test-enable net, which then spans up to 110 um behind one
   BUFx6f; repair_design does not touch it. The ECO now splits such nets (5 nets, 35 buffers in a trial on this
   run's route database, repair section only), not yet routed.
-- The routing and drc markers are new: the first full pass (route_first) passed routing 5 of 5 and drc. Whether the
-  first detailed route of this run already had them is being checked with --only routing on its route database.
+- The routing and drc markers are new: the first full pass (route_first) passed routing 5 of 5 and drc, and so does
+  this run's own first detailed route (``signoff run --only routing`` on its route.odb: 5 of 5, 865 s). Written out
+  as DEF, that database holds 157,669 minimum-area patches (RECT) and the ECO's holds none: the ECO's detailed route,
+  run in the repair's session from the global router's routes in memory, wrote no patch. The ECO now ends by writing
+  its guides and database, and a session of its own routes from them as the route stage does (commit beb600b).
 - The 9 missing M2 ends: each wire ends on a point 3 nm past the one before with no extension ("( 57000 * )
   ( 56997 * 0 )"); OpenDB keeps the previous point's half-width extension, KLayout's DEF reader joins the two without
   it. Reading with joined paths gave the same 9.
