@@ -94,5 +94,11 @@ Trunk report (own check, routed database with its extracted parasitics)
    FF      327.3 ps        107.4 ps   on  99.9 ps         227.7 ps       69.0 ps   26.2, 23.9 ps
    gate clock-pin arrivals 0.7 ps apart at SS (limit 20)
 
+Own checks: trunk OPEN (listed in signoff/pending; figures above); power PASS (standard cells idle 8.32 mW against
+108.64 mW at full load, 7.7%, limit 20%); cells PASS (101,270 cells with 6,279 taps, fill and decap left out; SLVT
+4.47% of cells and 3.78% of area; cells 14,460.1 um2, macros 13,405.8 um2, 54.0% of the 51,608 um2 core); xcheck PASS
+(0 unknown controls in 420 samples); scan PASS (8 chains, 17,925 flops, 22,899 bits shifted through the final netlist,
+0 mismatches). make signoff ended with status 1, as the sign-off verdict was FAIL.
+
 Pictures: runs/make_signoff_4c9c026_routed.png (the GDS in KLayout; the M8 and M9 mesh covers most of it) and
 runs/make_signoff_4c9c026_placed.png (cells, macros and fill of the final database).

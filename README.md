@@ -19,25 +19,25 @@ Figures come from the run named in each row; runs are recorded in `runs/`. Figur
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `ci_41d4f9e` | 41d4f9e |
 | core_clk setup at placement, ideal clocks | WNS at least -50 ps | +19.7 ps | `rtl_freeze_place` | 8f33cb5 |
 | fab_clk setup at placement, ideal clocks | WNS at least -45 ps | +71.4 ps | `rtl_freeze_place` | 8f33cb5 |
-| Placed cells, routed | 50,000 planned, 100,000 ceiling | 100,237 (taps included; fill and decap left out), of them 16,287 hold buffers; 94,664 on `route_first` | `make_signoff_be8d317` (patched; `make check-cells`) | be8d317 |
-| Standard-cell area | (outline at 50%, 2:1) | routed: 14,053 um2, macros 13,406 um2 (50% and 2:1 would give 331.4 x 165.7 um); RTL-freeze outline 326.8 x 163.4 um from `route_first` (13,293 um2) | `make_signoff_be8d317` (patched); `route_first` | be8d317; b7e467b |
-| Utilization of the core | 50% | 53.2% of 321.35 x 160.65 um (51.7% on `route_first`) | `make_signoff_be8d317` (patched) | be8d317 |
-| SLVT share of cells | at most 28% | 2.87% of cells, 2.63% of area (routed) | `make_signoff_be8d317` (patched; `make check-cells`) | be8d317 |
-| Scan chains | every flop on a chain, none ending on a synchronizer | 17,949 flops on 8 chains (2,546 to 2,547 core, 1,335 fab); shift simulation on the final netlist: 22,939 bits, 0 mismatches | `route_first` (`make check-scan`) | b7e467b |
-| No control output unknown after reset | Icarus four-state run | pass, 0 unknown controls | `make check-x` | 64d821a |
-| Gate clock-pin arrivals | within 20 ps | 0.5 ps at SS | `cts_direct_gates`, `cts_span` | b7e467b |
-| Insertion delay per domain | at most 350 ps | routed, SS, extracted: core 434.4 ps, fab 319.3 ps (TT: core 339.7 ps) | `make_signoff_be8d317` (patched) | be8d317 |
-| Skew per domain | at most 80 ps | routed, SS: core 121.1 ps, fab 94.9 ps; with leaf pads at the tree stage (not routed): core 85.9, fab 52.5 | `make_signoff_be8d317` (patched); `cts_leaf_pads` | be8d317; 7074730 |
-| Port registers about the domain mean | within 25 ps | routed, SS: core 48.0 ps, fab 44.9 ps | `make_signoff_be8d317` (patched) | be8d317 |
-| Setup at sign-off, func SS | no negative slack | met in func and shift at SS and FF (worst func SS +259.3 ps) | `make_signoff_be8d317` (patched), signoff `slack` | be8d317 |
-| Hold at sign-off, func SS and FF | no negative slack | func SS -17.6 ps (1 endpoint, scan_in[7]), func FF -8.9 ps (4); shift FF -7.2 ps, output hold -8.8 ps (44 csr_hrdata outputs) | `make_signoff_be8d317` (patched), signoff `slack` | be8d317 |
-| Global route overflow | none | 37 gcells, left to the detailed router (249 before the ring-layer reserve in `route_first`) | `make_signoff_be8d317` | be8d317 |
-| Detailed route | no violation | 0 after 7 passes, and 0 again after the ECO's route; signoff `routing` 5 of 5 on `route_first` | `make_signoff_be8d317`; `route_first` | be8d317; b7e467b |
-| GDS | the database's, checked | 246,243 instances, 1,002,312 vias, 2,743 of 2,743 ports labelled; DRC 3 of 3, LVS 7 of 7 | `route_first` | b7e467b |
-| Slew and capacitance | Liberty and SDC limits | no clock pin over; 42 data pins over 320 ps at SS (worst 337 ps), 46 at FF; scan_clk port unbuffered | `make_signoff_be8d317` (patched), signoff `electrical` | be8d317 |
-| Idle power against full load | at most 20% | 5.2% (5.02 of 96.92 mW at TT, routed, extracted parasitics) | `route_first` (`make check-power`) | b7e467b |
-| Sign-off in both modes at SS and FF | SIGNOFF PASS | not signed off; groups run apart on the routed database of an older tree, misses in `signoff/pending`; the whole run from a clean checkout stopped before the command | `route_first`; `make_signoff_be8d317` | b7e467b; be8d317 |
-| Static IR drop | at most 3% per rail | 5.60% VDD, 5.45% VSS at the east receive register file | `make_signoff_be8d317` (patched), signoff `ir` | be8d317 |
+| Placed cells, routed | 50,000 planned, 100,000 ceiling | 101,270 (6,279 taps included; fill and decap left out), of them 15,498 hold buffers after the tree and 628 in the ECO; signoff `size` passes | `make_signoff_4c9c026` (`make check-cells`) | 4c9c026 |
+| Standard-cell area | (outline at 50%, 2:1) | routed: 14,460 um2 (own check, taps included; 14,277 um2 in signoff), macros 13,406 um2; 50% and 2:1 would give a core of 333.8 x 166.9 um; RTL-freeze outline 326.8 x 163.4 um from `route_first` (13,293 um2) | `make_signoff_4c9c026`; `route_first` | 4c9c026; b7e467b |
+| Utilization of the core | 50% | 54.0% of 321.25 x 160.65 um (49.6% at placement) | `make_signoff_4c9c026` (`make check-cells`) | 4c9c026 |
+| SLVT share of cells | at most 28% | 4.47% of cells, 3.78% of area (routed) | `make_signoff_4c9c026` (`make check-cells`) | 4c9c026 |
+| Scan chains | every flop on a chain, none ending on a synchronizer | 17,925 flops on 8 chains (2,542 to 2,543 core, 1,335 fab); shift simulation on the final netlist (flush and a random pattern): 22,899 bits, 0 mismatches | `make_signoff_4c9c026` | 4c9c026 |
+| No control output unknown after reset | Icarus four-state run | pass, 0 unknown controls in 420 samples | `make_signoff_4c9c026` (`make check-x`) | 4c9c026 |
+| Gate clock-pin arrivals | within 20 ps | 0.7 ps at SS, routed | `make_signoff_4c9c026` (`make trunk-report`) | 4c9c026 |
+| Insertion delay per domain | at most 350 ps | routed, SS, extracted: core 483.9 ps, fab 349.1 ps (TT: core 381.7 ps; FF: 327.3 ps) | `make_signoff_4c9c026` (`make trunk-report`) | 4c9c026 |
+| Skew per domain | at most 80 ps | routed, SS: core 144.8 ps, fab 78.4 ps; tree stage with leaf splits and late leaves (not routed): core 382.0 to 475.7 ps, fab 279.8 to 347.1 ps | `make_signoff_4c9c026`; `cts_late_leaves` | 4c9c026; 8be1e1c |
+| Port registers about the domain mean | within 25 ps | routed: fab 25.7 ps at SS, core 26.2 ps at FF (core 15.8 ps at SS); signoff `clocks` port items pass | `make_signoff_4c9c026` | 4c9c026 |
+| Setup at sign-off, func SS | no negative slack | func SS -37.7 ps (41 endpoints, after the ECO's reroute); TT +106.2 ps, FF +173.4 ps | `make_signoff_4c9c026`, signoff `slack` | 4c9c026 |
+| Hold at sign-off, func SS and FF | no negative slack | func SS +12.5 ps; func FF and shift FF -2.9 ps (2 scan inputs) | `make_signoff_4c9c026`, signoff `slack` | 4c9c026 |
+| Global route overflow | none | 63 gcells, left to the detailed router | `make_signoff_4c9c026` | 4c9c026 |
+| Detailed route | no violation | 0 by the router's count after the first route and after the ECO's; signoff `routing` passes 5 of 5 on the first route and fails on the ECO's (no minimum-area patches) | `make_signoff_4c9c026` | 4c9c026 |
+| GDS | the database's, checked | 243,631 instances, 1,094,588 vias, 2,743 of 2,743 ports labelled; signoff `drc` and `lvs` fail (9 M2 wire ends lost in streaming; markers on the ECO's route) | `make_signoff_4c9c026` | 4c9c026 |
+| Slew and capacitance | Liberty and SDC limits | 16 clock-gate test-enable pins over 320 ps at SS (worst 378 ps); port buffers pass; clock pins: 159 over 60 ps at TT (signoff `clocks`) | `make_signoff_4c9c026`, signoff `electrical`, `clocks` | 4c9c026 |
+| Idle power against full load | at most 20% | 7.7% (8.32 of 108.64 mW of standard cells, routed, extracted parasitics) | `make_signoff_4c9c026` (`make check-power`) | 4c9c026 |
+| Sign-off in both modes at SS and FF | SIGNOFF PASS | SIGNOFF FAIL: 16 groups pass; misses in `signoff/pending` | `make_signoff_4c9c026` | 4c9c026 |
+| Static IR drop | at most 3% per rail | 2.64% VDD (u_rx_fifo.g_bank[2]), 2.03% VSS; 5.60% on `make_signoff_be8d317` before the 10.8 um straps | `make_signoff_4c9c026`, signoff `ir` | 4c9c026 |
 
 ## Flat timing
 
