@@ -145,7 +145,7 @@ utilization of that core             51.7%                       ``route_first``
 outline at 50% and 2:1               core 326.8 x 163.4 um       derived: (13,293 + 13,406) / 0.5
 ===================================  ==========================  ===================================
 
-In run ``make_signoff_4c9c026`` the routed standard cells take 14,460 um2 (taps included) beside the macros' 13,406 um2, 54.0% of the floorplan's own core of 321.25 x 160.65 um; 50% and 2:1 would give a core of 333.9 x 166.9 um. The first full pass kept the floorplan's own sizing (from the synthesized area with allowances for scan and hold buffers), which came out 1.7 points above the 50% target once the tree, the gate copies and 2,822 hold buffers were in. The next floorplan takes the outline above.
+In run ``make_signoff_4c9c026`` the routed standard cells take 14,460 um2 (taps included) beside the macros' 13,406 um2, 54.0% of the floorplan's own core of 321.25 x 160.65 um; 50% and 2:1 would give a core of 333.9 x 166.9 um. The first full pass kept the floorplan's own sizing (from the synthesized area with allowances for scan and hold buffers), which came out 1.7 points above the 50% target once the tree, the gate copies and 2,822 hold buffers were in. The floorplan has not yet taken the RTL-freeze outline: it still sizes the core itself, at 321.25 x 160.65 um in both full passes.
 
 Verification
 ------------
