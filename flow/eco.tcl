@@ -16,9 +16,11 @@ set block [ord::get_db_block]
 # Hold is repaired to a few ps above sign-off's bar, which reads the same extraction.
 set eco_hold_margin 5
 # Slew is repaired to 10% inside Liberty's limit, the routed slews of run make_signoff_be8d317 being at most 10% over it.
-# Setup is repaired to 40 ps above the bar: the new detailed route after the repair took the worst setup from +1.2 to
-# -37.7 ps in run make_signoff_4c9c026 (long nets rerouted on other tracks and layers).
-set eco_setup_margin 40
+# Setup is repaired to the flow's margin. The new detailed route after the repair took the worst setup from +1.2 to
+# -37.7 ps in run make_signoff_4c9c026, and a 40 ps margin gave -54.4 ps after the new route on the same database
+# (run eco_patches): the repair times the nets that it creates or changes without wires (no estimate beside the
+# extracted SPEF), so a margin does not reach the cause.
+set eco_setup_margin $setup_margin
 set eco_slew_margin 10
 # Test-enable nets of clock gates over the slew limit: groups of at most 8 pins within 30 um, each behind a BUFx4f.
 set eco_enable_group 8
@@ -151,9 +153,7 @@ puts "ECO cells new or resized $touched, detailed wires removed from $rerouted n
 
 # HAND-OVER
 # The detailed route runs in a session of its own (flow/eco_route.tcl) from the guides written here, as the route
-# stage does. Run in this session from the global router's routes in memory, it left every minimum-area patch out:
-# the database of run make_signoff_4c9c026 had none against 157,669 after the first detailed route, and the sign-off
-# rule deck found 28,037 M2 minimum-area markers on it.
+# stage does, and that session writes its database before it extracts parasitics (see there).
 write_guides $flow_dir/eco.guide
 global_connect
 flow_check_supplies

@@ -1,6 +1,6 @@
 # ECO DETAILED ROUTE
 # The block placed and repaired by flow/eco.tcl, with every signal's detailed wires removed, is routed again from
-# that stage's guides, then extracted and timed once more.
+# that stage's guides, written out, then extracted and timed once more.
 set ::flow_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 read_db $flow_dir/eco_placed.odb
@@ -13,6 +13,15 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 read_guides $flow_dir/eco.guide
 detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 check_antennas
+global_connect
+flow_check_supplies
+
+# DATABASE
+# Written before the extraction: extract_parasitics reorders every net's wire in the database and drops the router's
+# minimum-area patches. The routed database of run make_signoff_4c9c026, written after it, had none of the first
+# route's 157,669 patches, and the sign-off rule deck found 28,037 M2 minimum-area markers on it; the same extraction
+# on that run's route database left 0 of them (run eco_patches).
+flow_write_db eco
 
 # CHECKS
 # The kit's rules hold one RC corner, so one SPEF serves both timing corners.
@@ -26,6 +35,3 @@ puts "ECO after"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-global_connect
-flow_check_supplies
-flow_write_db eco

@@ -77,11 +77,12 @@ Reading
 - The routing and drc markers are new: the first full pass (route_first) passed routing 5 of 5 and drc, and so does
   this run's own first detailed route (``signoff run --only routing`` on its route.odb: 5 of 5, 865 s). Written out
   as DEF, that database holds 157,669 minimum-area patches (RECT) and the ECO's holds none: the ECO's detailed route,
-  run in the repair's session from the global router's routes in memory, wrote no patch. The ECO now ends by writing
-  its guides and database, and a session of its own routes from them as the route stage does (commit beb600b).
+  then had its wires rewritten by the extraction before the database was written (run eco_patches: extraction alone
+  drops all 157,669 patches from the route database). The ECO now writes its database before it extracts.
 - The 9 missing M2 ends: each wire ends on a point 3 nm past the one before with no extension ("( 57000 * )
   ( 56997 * 0 )"); OpenDB keeps the previous point's half-width extension, KLayout's DEF reader joins the two without
-  it. Reading with joined paths gave the same 9.
+  it. Such ends come from the extraction's rewrite of the wires. Reading with joined paths gave the same 9 in lvs and
+  the same drc markers (a GDS streamed with KLayout's joined_paths option, checked with --only lvs and --only drc).
 
 Trunk report (own check, routed database with its extracted parasitics)
 ------------------------------------------------------------------------

@@ -70,9 +70,9 @@ Required tools, all installed on the build machine: the `signoff` command (the p
 
 Figures from run `make_signoff_4c9c026` unless another run is named.
 
-- Routing, DRC and LVS. The ECO stage's detailed route, run in the same session as its repair from the global router's routes in memory, left out every minimum-area patch (0 in the ECO's database against 157,669 after the first detailed route), and the sign-off rule deck found 28,037 M2 minimum-area markers and some 10,000 corner-spacing markers on M2 to M5 although the router counted 0 violations. The ECO's detailed route now runs in a session of its own from written guides, as the route stage does (flow/eco_route.tcl); a trial on this run's route database is recorded in `runs/` if it finished. Separately, 9 M2 wire ends are lost between the database and the GDS: each route ends on a point 3 nm past the one before with no extension, which OpenDB draws with the previous point's extension and KLayout's DEF reader does not; cause found, not fixed.
-- Setup func SS -37.7 ps (41 endpoints): the ECO met setup on the extracted route (+1.2 ps) and its new detailed route then lengthened long nets. The ECO now repairs setup with a 40 ps margin (commit e324adb), not yet run through make. Hold is -2.9 ps at FF in both modes (2 scan inputs).
-- Electrical: 16 clock-gate test-enable pins at up to 378 ps against 320 at SS, on scan_en nets that a gate's copies share and that repair_design does not touch; the ECO now splits them (commit e324adb; 5 nets, 35 buffers in a trial on this run's route), not yet routed.
+- Routing, DRC and LVS. The first detailed route of the run passes the sign-off group routing (5 of 5, on its route.odb), but the ECO wrote its database after extract_parasitics, which reorders every net's wire and drops all of the router's minimum-area patches (157,669; run `eco_patches`): the sign-off rule deck then found 28,037 M2 minimum-area markers and some 10,000 corner-spacing markers on M2 to M5, and the rewritten wires' zero-extension ends lost 9 M2 wire ends between the database and the GDS. The ECO now routes in a session of its own and writes its database before it extracts (flow/eco_route.tcl), not yet run through make.
+- Setup func SS -37.7 ps (41 endpoints): the ECO met setup on the extracted route (+1.2 ps) and lost it on the new detailed route; with a 40 ps margin a trial ended at -54.4 ps (run `eco_patches`). The repair times the nets that it creates or changes with no wire beside the extracted SPEF of the rest, so it is optimistic for its own changes; the margin was taken back and the cause is open. Hold is -2.9 ps at FF in both modes (2 scan inputs).
+- Electrical: 16 clock-gate test-enable pins at up to 378 ps against 320 at SS, on scan_en nets that a gate's copies share and that repair_design does not touch; the ECO now splits them (commit e324adb; 5 nets, 35 buffers in run `eco_patches`), not yet through sign-off.
 - Clocks: 159 clock pins over 60 ps of slew at TT (worst 204 ps) under register-tree leaves that drive registers up to 100 um apart. The tree stage now splits such leaves and moves late leaf drivers to earlier nets of their branch (commit 8be1e1c, run `cts_late_leaves`: at the tree stage the core's latest register 501.5 to 475.7 ps, the fab's 360.8 to 347.1 ps, the worst register-tree leaf slew 234 to 84 ps), not yet routed.
 - Clock trunk (own check `trunk`), routed at SS: core insertion 483.9 ps (381.7 ps at TT) against 350, core skew 144.8 ps against 80 (branches on 124.5, merge 103.9, reorder 97.1 ps); fab 349.1 ps and 78.4 ps, both met; port registers 25.7 ps (fab, SS) and 26.2 ps (core, FF) from their mean against 25. Seven attempts are recorded (`cts_spines`, `cts_direct_gates`, `cts_span`, `cts_split`, two tree-builder settings in `cts_leaf_pads`, `cts_late_leaves`). What limits it: the root mux, hub driver and hub gate take about 95 ps at SS and the branch driver with its pads another 20 to 65 ps before the tree builder's root; the tree builder's level buffers, legalized around the reorder banks, zig-zag (one merge twig runs 135 um east and back), and a gate with 16 registers adds 40 to 80 ps.
 - `record`: no runs/signoff.csv; `make signoff SIGNOFF_FLAGS=--record` writes it.
