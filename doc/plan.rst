@@ -90,7 +90,7 @@ Clocking
 
 core_clk enters at the north centre. A root mux selects scan_clk when scan_mode is 1, and one trunk buffer drives the hub, where the four regional gates (transmit, receive, reorder, merge) and the always-on driver, itself an ICG with its enable tied high, share one net. Their clock arrivals therefore match within the 20 ps target by construction. From each gate a spine runs to its region and the tree builder grows the leaf tree there.
 
-As built (flow/cts.tcl and flow/cts_pad.tcl): a BUFx16f SLVT trunk buffer beside the root mux drives the hub net, and another beside each hub gate (and beside the fab root mux) drives the wire to its branch. The tree builder grows each branch from there, and the branch's top two levels are its spine, with twice the width and spacing. The tree builder skips any net that a buffer already drives, so spines built from separate buffers ahead of it were left unbuilt (run ``cts_spines``). Each fine-grained gate drives its registers itself, so that a gated register sits one gate below its branch and not a gate and a second tree: its registers are cut at the median across the wider side of their box until each group has at most 16 registers and a span of at most 25 um, the gate moves to the centre of the first group, each other group gets a copy of the gate at its own centre, and each gate is sized to its group (run ``cts_split``). SRAM clock pins leave their nets before the tree and are hung on the register tree after it: a gated pin on its own copy of its gate beside the pin, an ungated one on a leaf buffer of its own. Padding buffers then bring each branch's register tree to the mean of its gated registers, each branch to the latest branch's mean, and each leaf driver whose sinks arrive more than 12 ps before their domain's mean toward that mean (run ``cts_leaf_pads``; not yet in a routed run). Two further steps follow at the tree stage (run ``cts_late_leaves``, not yet routed): a register-tree leaf whose registers see more than 90 ps of slew at SS is cut into groups of at most 8 registers within 20 um, each behind its own buffer, and a leaf driver whose registers arrive more than 25 ps after the domain's mean moves its clock input to an earlier buffer net of the same branch within 60 um. scan_clk, whose pin stands beside core_clk's, reaches both root muxes through one buffer in the hub, so that the port sees one known input. After routing, an ECO stage (flow/eco.tcl) repairs slew (to 10% inside Liberty's limit, and the test-enable nets that clock-gate copies share, which the repair leaves alone), setup (to 40 ps above the bar, since the new route moved it by 39 ps in run ``make_signoff_4c9c026``) and hold once more with parasitics extracted from the routed wires, writes its guides and database, and a session of its own (flow/eco_route.tcl) routes the block again from them as the route stage does. The flow's own constraints (constraints/flow.sdc) merge the two modes: besides both functional clocks and scan_clk with scan_en free, they give the scan ports the functional mode's budgets against core_clk and fab_clk and the functional ports the shift mode's against scan_clk, so that every repair sees the hold of a scan input at its first flop and of a shift-mode output. The trunk report (flow/trunk_report.tcl) measures the result against the budget below at SS, TT and FF.
+As built (flow/cts.tcl and flow/cts_pad.tcl): a BUFx16f SLVT trunk buffer beside the root mux drives the hub net, and another beside each hub gate (and beside the fab root mux) drives the wire to its branch. The tree builder grows each branch from there, and the branch's top two levels are its spine, with twice the width and spacing. The tree builder skips any net that a buffer already drives, so spines built from separate buffers ahead of it were left unbuilt (run ``cts_spines``). Each fine-grained gate drives its registers itself, so that a gated register sits one gate below its branch and not a gate and a second tree: its registers are cut at the median across the wider side of their box until each group has at most 16 registers and a span of at most 25 um, the gate moves to the centre of the first group, each other group gets a copy of the gate at its own centre, and each gate is sized to its group (run ``cts_split``). SRAM clock pins leave their nets before the tree and are hung on the register tree after it: a gated pin on its own copy of its gate beside the pin, an ungated one on a leaf buffer of its own. Padding buffers then bring each branch's register tree to the mean of its gated registers, each branch to the latest branch's mean, and each leaf driver whose sinks arrive more than 12 ps before their domain's mean toward that mean (run ``cts_leaf_pads``; not yet in a routed run). Two further steps follow at the tree stage (run ``cts_late_leaves``, not yet routed): a register-tree leaf whose registers see more than 90 ps of slew at SS is cut into groups of at most 8 registers within 20 um, each behind its own buffer, and a leaf driver whose registers arrive more than 25 ps after the domain's mean moves its clock input to an earlier buffer net of the same branch within 60 um. scan_clk, whose pin stands beside core_clk's, reaches both root muxes through one buffer in the hub, so that the port sees one known input. After routing, an ECO stage (flow/eco.tcl) repairs slew (to 10% inside Liberty's limit, and the test-enable nets that clock-gate copies share, which the repair leaves alone), setup and hold once more with parasitics extracted from the routed wires, writes its guides and database, and a session of its own (flow/eco_route.tcl) routes the block again from them as the route stage does and writes the routed database before it extracts, since the extraction rewrites the wires without the router's minimum-area patches (run ``eco_patches``). The flow's own constraints (constraints/flow.sdc) merge the two modes: besides both functional clocks and scan_clk with scan_en free, they give the scan ports the functional mode's budgets against core_clk and fab_clk and the functional ports the shift mode's against scan_clk, so that every repair sees the hold of a scan input at its first flop and of a shift-mode output. The trunk report (flow/trunk_report.tcl) measures the result against the budget below at SS, TT and FF.
 
 ================  ================  =========================================
 Budget at SS      Plan              Limit
