@@ -13,8 +13,9 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-# Hold is repaired to a few ps above sign-off's bar, which reads the same extraction.
-set eco_hold_margin 5
+# Hold is repaired to some ps above sign-off's bar, which reads an extraction of the ECO's new detailed route: with a
+# margin of 5 ps two scan paths stood at -2.9 ps at FF after it (run make_signoff_4c9c026).
+set eco_hold_margin 10
 # Slew is repaired to 10% inside Liberty's limit, the routed slews of run make_signoff_be8d317 being at most 10% over it.
 # Setup is repaired to the flow's margin. The new detailed route after the repair took the worst setup from +1.2 to
 # -37.7 ps in run make_signoff_4c9c026, and a 40 ps margin gave -54.4 ps after the new route on the same database

@@ -31,7 +31,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/groute_congestion_repair.rpt -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+# Setup is repaired to a margin above the flow's: in run make_signoff_4c9c026 the worst setup went from +0.4 ps here
+# to -18.6 ps on the first detailed route's extraction and to -37.7 ps after the ECO's new detailed route, while the
+# ECO's own repair, which times its new nets without wires, cannot hold a margin (run eco_patches).
+set groute_setup_margin 40
+repair_timing -setup -repair_tns 100 -setup_margin [expr {$setup_margin + $groute_setup_margin}]
 
 # Hold is repaired after the tree, at placement. Repairing it again here ran single-threaded for over 20 minutes on
 # 4,281 endpoints without finishing its first pass (run route_first), so the rest is left to the ECO on the routed
