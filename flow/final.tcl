@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_db $flow_dir/eco.odb
+read_db $flow_dir/swap.odb
 set ::clock_tree_built 1
 flow_read_sdc
 

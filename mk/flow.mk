@@ -16,7 +16,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: synth floorplan pdn scan place stitch repair cts groute route eco check-floorplan FORCE
+.PHONY: synth floorplan pdn scan place stitch repair cts groute route eco swap check-floorplan FORCE
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
@@ -28,6 +28,7 @@ cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
+swap: $(FLOW_DIR)/swap.odb
 
 # STAMPS
 $(FLOW_DIR)/synth.stamp: FORCE
@@ -68,6 +69,10 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/groute.stamp FORCE
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.stamp FORCE
 	$(call flow_stamp,flow/eco.tcl flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
+
+# The ECO's routed database and its extraction are hashed themselves, as the final stage hashes the swap's.
+$(FLOW_DIR)/swap.stamp: $(FLOW_DIR)/eco.odb FORCE
+	$(call flow_stamp,$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco_after.spef flow/eco_swap.tcl $(FLOW_COMMON) $(FLOW_SDC),)
 
 # SYNTHESIS
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command line, where it wins. The two kit
@@ -117,6 +122,9 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/groute.odb
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp | $(FLOW_DIR)/route.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/eco_route.log flow/eco_route.tcl
+
+$(FLOW_DIR)/swap.odb: $(FLOW_DIR)/swap.stamp
+	$(FLOW_OPENROAD) -log $(FLOW_DIR)/swap.log flow/eco_swap.tcl
 
 # CHECKS
 check-floorplan: $(FLOW_DIR)/place.odb

@@ -13,8 +13,8 @@ views: $(VIEW_FILES)
 
 # STAMPS
 # The repaired routed database is hashed itself, so this stage follows whatever rule builds it.
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/eco.odb FORCE
-	$(call flow_stamp,$(FLOW_DIR)/eco.odb flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),)
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/swap.odb FORCE
+	$(call flow_stamp,$(FLOW_DIR)/swap.odb flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),)
 
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.stamp FORCE
 	$(call flow_stamp,flow/gds.py,$<)

@@ -1,0 +1,116 @@
+# THRESHOLD-VOLTAGE SWAP ON THE ROUTED DATABASE
+# The last setup misses after the ECO's new detailed route are mended without touching a wire: cells on the worst
+# paths take their SLVT flavor, whose layout and pins are those of the LVT and RVT flavors, so the routes stay valid
+# and only the GDS changes. Timing reads the extraction that the ECO's route session wrote for its database. A swap
+# that would leave hold short is taken back. The stage writes swap.odb, which the final stage reads.
+set ::flow_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+read_db $flow_dir/eco.odb
+set ::clock_tree_built 1
+flow_read_sdc
+foreach corner $::flow_corners {
+  read_spef -corner $corner $flow_dir/eco_after.spef
+}
+set block [ord::get_db_block]
+
+# Paths within swap_margin ps of a miss (the timer takes the SDC's unit, ps) are mended, a few paths an endpoint, for at most swap_rounds rounds.
+set swap_margin 5.0
+set swap_rounds 6
+set swap_paths 200
+# Hold left after a swap, at the fast corner, against the flow's constraints.
+set swap_hold_floor 2.0
+
+proc swap_setup_worst {} {
+  return [expr {[sta::worst_slack_cmd max] * 1e12}]
+}
+proc swap_hold_worst {} {
+  return [expr {[sta::worst_slack_cmd min] * 1e12}]
+}
+# The SLVT twin of a LVT or RVT master, or "".
+proc swap_twin {master_name} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${stem}SL]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+puts "SWAP before: setup [format %.2f [swap_setup_worst]] ps, hold [format %.2f [swap_hold_worst]] ps"
+set hold_start [swap_hold_worst]
+set swapped {}
+for {set round 1} {$round <= $swap_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count $swap_paths -endpoint_path_count 1 \
+    -slack_max $swap_margin]
+  if {![llength $ends]} {
+    break
+  }
+  set round_swaps 0
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      set inst_name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $swapped $inst_name]} continue
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} continue
+      set master [$inst getMaster]
+      if {[$master isSequential] || [string match ICG* [$master getName]]} continue
+      set twin [swap_twin [$master getName]]
+      if {$twin eq ""} continue
+      # A cell on a clock net is left alone.
+      set on_clock 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set on_clock 1
+        }
+      }
+      if {$on_clock} continue
+      set old [$master getName]
+      $inst swapMaster $twin
+      dict set swapped $inst_name $old
+      incr round_swaps
+    }
+  }
+  puts "SWAP round $round: [llength $ends] endpoints within $swap_margin ps, $round_swaps cells to SLVT, setup [format %.2f [swap_setup_worst]] ps"
+  if {!$round_swaps} {
+    break
+  }
+}
+
+# HOLD
+# Each swapped cell whose faster edge leaves a hold path under the floor goes back to its flavor.
+set reverted 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max [expr {min($swap_hold_floor, $hold_start)}]] {
+  foreach pin [[$path_end path] pins] {
+    set inst_name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $swapped $inst_name]} {
+      set inst [$block findInst $inst_name]
+      $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $inst_name]]
+      dict unset swapped $inst_name
+      incr reverted
+    }
+  }
+}
+puts "SWAP cells kept on SLVT: [dict size $swapped], taken back for hold: $reverted"
+puts "SWAP after: setup [format %.2f [swap_setup_worst]] ps, hold [format %.2f [swap_hold_worst]] ps"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# DATABASE
+# Every swap keeps the cell's place and each pin's shapes, so the router's wires still reach them.
+dict for {inst_name old} $swapped {
+  set inst [$block findInst $inst_name]
+  set old_master [[ord::get_db] findMaster $old]
+  set new_master [$inst getMaster]
+  if {[$old_master getWidth] != [$new_master getWidth] || [$old_master getHeight] != [$new_master getHeight]} {
+    error "SWAP: $inst_name changed size from $old to [$new_master getName]"
+  }
+  foreach mterm [$old_master getMTerms] {
+    set twin_mterm [$new_master findMTerm [$mterm getName]]
+    if {$twin_mterm eq "NULL" || [[$mterm getBBox] ll] ne [[$twin_mterm getBBox] ll] || [[$mterm getBBox] ur] ne [[$twin_mterm getBBox] ur]} {
+      error "SWAP: pin [$mterm getName] of $old differs on [$new_master getName]"
+    }
+  }
+}
+flow_write_db swap
