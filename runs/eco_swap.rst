@@ -26,3 +26,9 @@ stage stopped with "SWAP: wire29034 changed size from BUFx2_ASAP7_75t_L to BUFx1
 no database.
 
 Outcome: the stage runs after the ECO in make (swap.odb, read by the final stage), from commit f216b99.
+
+Second trial, slew (flow/eco_swap.tcl with a slew section, not kept; same input, 22:00): after the setup swaps, the
+driver of each clock gate's test-enable or enable net with a pin over 304 ps at SS took its SLVT flavor. Two
+drivers were swapped (load_slew29072, BUFx6f LVT, on the net of _110988_ and its 15 copies; load_slew2444, BUFx16f),
+and 4 enable pins were still over 320 ps in the flow's timing: the 110 um of wire, not the driver, sets that slew.
+The section was taken out again; the item stays open (signoff/pending, electrical).

@@ -32,3 +32,4 @@ cts_late_leaves,2026-12-25,8be1e1c,cts,,,-469.4,-57.1,,,,,trial at the tree stag
 make_signoff_4c9c026,2026-12-25,4c9c026,final,-37.7,,,-2.9,63,0,14277,,clean checkout make signoff (GDS check corrected by 02fc7ca and the run resumed): whole signoff run FAIL 16 passed; rtl ir gatesim goals pass but for stale pending rows; crossings config stale; routing drc lvs fail (no minimum-area patches after the ECO's detailed route; 9 M2 ends lost in the GDS); setup -37.7 ps after the ECO's reroute; hold -2.9 ps; IR 2.64%; power 131.95 mW; trunk SS core 483.9 ps skew 144.8 ps fab 349.1 ps 78.4 ps
 eco_patches,2026-12-25,beb600b,eco,-54.4,,,-1.8,,0,,,ECO in two sessions on the route of make_signoff_4c9c026: 0 minimum-area patches after it as before; extract_parasitics on the route database alone drops all 157669; the ECO now writes its database before extracting; a 40 ps setup margin gave -54.4 ps after the new route and is taken back
 eco_incremental,2026-12-25,a12d258,eco,,,,,,,,,ECO detailed route with only the 1373 changed nets unrouted and their guides alone: router memory rose about 150 MB/s in iteration 0 (30.9 GB at 20%) and the trial was stopped at about 45 GB; the ECO keeps its whole-block reroute
+make_signoff_f216b99,2026-12-25,f216b99,final,12.5,,0,1.8,57,0,14275,101225,clean checkout make signoff (59f0502 from global route; resumed at f216b99 from the swap stage): whole signoff run FAIL 22 passed; routing drc lvs slack record fail only on stale pending rows; open electrical (5 test-enable pins up to 346 ps) and clocks (19 pins over 60 ps at TT); IR 2.64%; power 131.56 mW; trunk SS core 450.5 ps skew 98.7 ps fab 336.2 ps 67.4 ps; swap 10 cells -11.5 to +12.5 ps
