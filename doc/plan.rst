@@ -90,7 +90,7 @@ Clocking
 
 core_clk enters at the north centre. A root mux selects scan_clk when scan_mode is 1, and one trunk buffer drives the hub, where the four regional gates (transmit, receive, reorder, merge) and the always-on driver, itself an ICG with its enable tied high, share one net. Their clock arrivals therefore match within the 20 ps target by construction. From each gate a spine runs to its region and the tree builder grows the leaf tree there.
 
-As built (flow/cts.tcl and flow/cts_pad.tcl): a BUFx16f SLVT trunk buffer beside the root mux drives the hub net, and another beside each hub gate (and beside the fab root mux) drives the wire to its branch. The tree builder grows each branch from there, and the branch's top two levels are its spine, with twice the width and spacing. The tree builder skips any net that a buffer already drives, so spines built from separate buffers ahead of it were left unbuilt (run ``cts_spines``). Each fine-grained gate drives its registers itself, so that a gated register sits one gate below its branch and not a gate and a second tree: its registers are cut at the median across the wider side of their box until each group has at most 16 registers and a span of at most 25 um, the gate moves to the centre of the first group, each other group gets a copy of the gate at its own centre, and each gate is sized to its group (run ``cts_split``). SRAM clock pins leave their nets before the tree and are hung on the register tree after it: a gated pin on its own copy of its gate beside the pin, an ungated one on a leaf buffer of its own. Padding buffers then bring each branch's register tree to the mean of its gated registers, each branch to the latest branch's mean, and each leaf driver whose sinks arrive more than 12 ps before their domain's mean toward that mean (run ``cts_leaf_pads``; not yet in a routed run). Two further steps follow at the tree stage (run ``cts_late_leaves``, not yet routed): a register-tree leaf whose registers see more than 90 ps of slew at SS is cut into groups of at most 8 registers within 20 um, each behind its own buffer, and a leaf driver whose registers arrive more than 25 ps after the domain's mean moves its clock input to an earlier buffer net of the same branch within 60 um. scan_clk, whose pin stands beside core_clk's, reaches both root muxes through one buffer in the hub, so that the port sees one known input. After routing, an ECO stage (flow/eco.tcl) repairs slew (to 10% inside Liberty's limit, and the test-enable nets that clock-gate copies share, which the repair leaves alone), setup and hold once more with parasitics extracted from the routed wires, writes its guides and database, and a session of its own (flow/eco_route.tcl) routes the block again from them as the route stage does and writes the routed database before it extracts, since the extraction rewrites the wires without the router's minimum-area patches (run ``eco_patches``). The flow's own constraints (constraints/flow.sdc) merge the two modes: besides both functional clocks and scan_clk with scan_en free, they give the scan ports the functional mode's budgets against core_clk and fab_clk and the functional ports the shift mode's against scan_clk, so that every repair sees the hold of a scan input at its first flop and of a shift-mode output. The trunk report (flow/trunk_report.tcl) measures the result against the budget below at SS, TT and FF.
+As built (flow/cts.tcl and flow/cts_pad.tcl): a BUFx16f SLVT trunk buffer beside the root mux drives the hub net, and another beside each hub gate (and beside the fab root mux) drives the wire to its branch. The tree builder grows each branch from there, and the branch's top two levels are its spine, with twice the width and spacing. The tree builder skips any net that a buffer already drives, so spines built from separate buffers ahead of it were left unbuilt (run ``cts_spines``). Each fine-grained gate drives its registers itself, so that a gated register sits one gate below its branch and not a gate and a second tree: its registers are cut at the median across the wider side of their box until each group has at most 16 registers and a span of at most 25 um, the gate moves to the centre of the first group, each other group gets a copy of the gate at its own centre, and each gate is sized to its group (run ``cts_split``). SRAM clock pins leave their nets before the tree and are hung on the register tree after it: a gated pin on its own copy of its gate beside the pin, an ungated one on a leaf buffer of its own. Padding buffers then bring each branch's register tree to the mean of its gated registers, each branch to the latest branch's mean, and each leaf driver whose sinks arrive more than 12 ps before their domain's mean toward that mean (run ``cts_leaf_pads``; routed first in run ``make_signoff_4c9c026``). Two further steps follow at the tree stage (run ``cts_late_leaves``; routed in run ``make_signoff_f216b99``): a register-tree leaf whose registers see more than 90 ps of slew at SS is cut into groups of at most 8 registers within 20 um, each behind its own buffer, and a leaf driver whose registers arrive more than 25 ps after the domain's mean moves its clock input to an earlier buffer net of the same branch within 60 um. scan_clk, whose pin stands beside core_clk's, reaches both root muxes through one buffer in the hub, so that the port sees one known input. The global-route stage repairs setup to 40 ps above the flow's margin, since the detailed routes read 19 to 38 ps worse than its estimate (run ``make_signoff_4c9c026``); it reached +28.6 ps, and the first detailed route then read +12.75 ps (run ``make_signoff_f216b99``). After routing, an ECO stage (flow/eco.tcl) repairs slew (to 10% inside Liberty's limit, and the test-enable nets that clock-gate copies share, which the repair leaves alone), setup and hold (10 ps margin) once more with parasitics extracted from the routed wires, writes its guides and database, and a session of its own (flow/eco_route.tcl) routes the block again from them as the route stage does and writes the routed database before it extracts, since the extraction rewrites the wires without the router's minimum-area patches (run ``eco_patches``). A route that kept the unchanged nets' wires needed more memory than the machine has (run ``eco_incremental``). A last stage (flow/eco_swap.tcl) mends the setup misses that the new route leaves without touching a wire: the cells on each path within 5 ps of a miss take their SLVT flavor, whose layout and pins are the same, and a swap that would cut hold under 2 ps goes back (run ``eco_swap``: -11.5 to +12.5 ps with 10 cells). The flow's own constraints (constraints/flow.sdc) merge the two modes: besides both functional clocks and scan_clk with scan_en free, they give the scan ports the functional mode's budgets against core_clk and fab_clk and the functional ports the shift mode's against scan_clk, so that every repair sees the hold of a scan input at its first flop and of a shift-mode output. The trunk report (flow/trunk_report.tcl) measures the result against the budget below at SS, TT and FF.
 
 ================  ================  =========================================
 Budget at SS      Plan              Limit
@@ -145,7 +145,7 @@ utilization of that core             51.7%                       ``route_first``
 outline at 50% and 2:1               core 326.8 x 163.4 um       derived: (13,293 + 13,406) / 0.5
 ===================================  ==========================  ===================================
 
-In run ``make_signoff_4c9c026`` the routed standard cells take 14,460 um2 (taps included) beside the macros' 13,406 um2, 54.0% of the floorplan's own core of 321.25 x 160.65 um; 50% and 2:1 would give a core of 333.9 x 166.9 um. The first full pass kept the floorplan's own sizing (from the synthesized area with allowances for scan and hold buffers), which came out 1.7 points above the 50% target once the tree, the gate copies and 2,822 hold buffers were in. The floorplan has not yet taken the RTL-freeze outline: it still sizes the core itself, at 321.25 x 160.65 um in both full passes.
+In run ``make_signoff_4c9c026`` the routed standard cells take 14,460 um2 (taps included) beside the macros' 13,406 um2, 54.0% of the floorplan's own core of 321.25 x 160.65 um; 50% and 2:1 would give a core of 333.9 x 166.9 um. Run ``make_signoff_f216b99`` gives 14,458 um2 and 54.0%. The first full pass kept the floorplan's own sizing (from the synthesized area with allowances for scan and hold buffers), which came out 1.7 points above the 50% target once the tree, the gate copies and 2,822 hold buffers were in. The floorplan has not yet taken the RTL-freeze outline: it still sizes the core itself, at 321.25 x 160.65 um in both full passes.
 
 Verification
 ------------
