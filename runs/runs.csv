@@ -33,3 +33,4 @@ make_signoff_4c9c026,2026-12-25,4c9c026,final,-37.7,,,-2.9,63,0,14277,,clean che
 eco_patches,2026-12-25,beb600b,eco,-54.4,,,-1.8,,0,,,ECO in two sessions on the route of make_signoff_4c9c026: 0 minimum-area patches after it as before; extract_parasitics on the route database alone drops all 157669; the ECO now writes its database before extracting; a 40 ps setup margin gave -54.4 ps after the new route and is taken back
 eco_incremental,2026-12-25,a12d258,eco,,,,,,,,,ECO detailed route with only the 1373 changed nets unrouted and their guides alone: router memory rose about 150 MB/s in iteration 0 (30.9 GB at 20%) and the trial was stopped at about 45 GB; the ECO keeps its whole-block reroute
 make_signoff_f216b99,2026-12-25,f216b99,final,12.5,,0,1.8,57,0,14275,101225,clean checkout make signoff (59f0502 from global route; resumed at f216b99 from the swap stage): whole signoff run FAIL 22 passed; routing drc lvs slack record fail only on stale pending rows; open electrical (5 test-enable pins up to 346 ps) and clocks (19 pins over 60 ps at TT); IR 2.64%; power 131.56 mW; trunk SS core 450.5 ps skew 98.7 ps fab 336.2 ps 67.4 ps; swap 10 cells -11.5 to +12.5 ps
+eco_enable_order,2026-12-25,b84faef,eco,,,,,,,,,repair section of the ECO on the route of make_signoff_f216b99 with the test-enable splits ahead of repair_design: 12 nets split (67 buffers) where repair_design had hidden net3357 (329 ps at _110988_/SE) behind a new unwired net; repair_design then 16 nets 19 buffers; not routed
