@@ -70,7 +70,7 @@ Required tools, all installed on the build machine: the `signoff` command (the p
 
 Figures from run `make_signoff_f216b99` unless another run is named.
 
-- Electrical: 5 clock-gate test-enable pins over Liberty's 320 ps at SS (worst 346 ps, `_110988_/SE`), 4 at TT and FF. They share one scan_en net that runs 110 um from a BUFx6f LVT buffer to 16 copies of one gate and 6 registers (35 fF of wire). The ECO splits such nets when a pin is over 288 ps on the first route's extraction (18 nets, 35 buffers here), and this one crossed 320 ps only on the ECO's new route. An SLVT driver left 4 pins over in the flow's timing (run `eco_swap`): the wire sets that slew.
+- Electrical: 5 clock-gate test-enable pins over Liberty's 320 ps at SS (worst 346 ps, `_110988_/SE`), 4 at TT and FF. They share one scan_en net that runs 110 um from a BUFx6f LVT buffer to 16 copies of one gate and 6 registers (35 fF of wire). On the first route that net stood at 329 ps, over the ECO's 288 ps split threshold, but the ECO's repair_design ran first and moved its pins behind a new buffer on a net that it timed with no wire, so the split skipped it (run `eco_enable_order`). The split now runs first and takes 12 nets on that route; not yet routed. An SLVT driver alone left 4 pins over in the flow's timing (run `eco_swap`).
 - Clocks: 19 of 17,925 clock pins over 60 ps of slew at TT (worst 105.9 ps, u_reorder.read_row_q[3]), down from 159 (run `make_signoff_4c9c026`). Register-tree leaves with registers up to 86 um apart (clkbuf_3_2_0_clk_reorder_regs: 24.5 fF of wire, 110 ps at SS routed) stood under the tree stage's 90 ps split threshold on its estimate.
 - Clock trunk (own check `trunk`), routed at SS: core insertion 450.5 ps (356.5 ps at TT) against 350, core skew 98.7 ps against 80 (branches on 93.4, merge 85.2, reorder 80.2 ps); fab 336.2 ps and 67.4 ps, both met; fab port registers 26.2 to 26.9 ps from their mean against 25. Eight attempts are recorded (`cts_spines`, `cts_direct_gates`, `cts_span`, `cts_split`, two tree-builder settings in `cts_leaf_pads`, `cts_late_leaves`, and its routed form in this run, which took the core from 483.9 ps and 144.8 ps). What limits it: the root mux, hub driver and hub gate take about 72 ps at SS before the hub gates, and the branch driver and the tree builder's four levels about 180 ps more; a gated register then sits behind a leaf buffer whose gate copies lie up to 100 um apart (99 ps at SS for one such leaf in run `make_signoff_4c9c026`) and the gate itself (45 to 85 ps), while the tree builder does not balance gated branches against free ones.
 - `record`: runs/signoff.csv holds the figures of run `make_signoff_f216b99`, written by `make signoff SIGNOFF_FLAGS=--record`.
