@@ -58,15 +58,16 @@ foreach layer {M4 M6} {
   set_global_routing_layer_adjustment $layer $ring_layer_adjustment
 }
 global_route -start_incremental
+# The routed wires leave a few long nets over the slew limit, which the estimate before routing did not show; the
+# margin keeps them under it after the new detailed route.
+repair_design -slew_margin $eco_slew_margin
+
 # TEST-ENABLE NETS
-# The copies of a fine-grained gate share its scan_en net, which then spans up to 110 um; repair_design does not
-# bring such nets under the limit, and in run make_signoff_4c9c026 16 gate test-enable pins stood at up to 378 ps
-# against 320 after it. Each such net with a pin over the margin's slew has its loads cut at the median across
+# The copies of a fine-grained gate share its scan_en net, which then spans up to 110 um; repair_design leaves the
+# nets that feed clock gates' enables alone, and in run make_signoff_4c9c026 16 gate test-enable pins stood at up to
+# 378 ps against 320 after it. Each such net with a pin over the margin's slew has its loads cut at the median across
 # the wider side of their box until each group has at most eco_enable_group pins within eco_enable_span um, each
 # group behind a buffer at its centre.
-# The splits come before repair_design, which reads them on the extracted wires: in run make_signoff_f216b99 the
-# repair first cut the net of _110988_/SE (329 ps on the first route) behind a new buffer whose net it timed with no
-# wire, so the split saw no slew there, and the new route left 5 of its pins at up to 346 ps.
 proc eco_enable_groups {terms} {
   set xs [lmap iterm $terms {lindex [[$iterm getInst] getLocation] 0}]
   set ys [lmap iterm $terms {lindex [[$iterm getInst] getLocation] 1}]
@@ -114,10 +115,6 @@ foreach name $enable_nets {
   }
 }
 puts "test-enable nets split: [llength $enable_nets], buffers $enable_buffers"
-
-# The routed wires leave a few long nets over the slew limit, which the estimate before routing did not show; the
-# margin keeps them under it after the new detailed route.
-repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 

@@ -34,3 +34,4 @@ eco_patches,2026-12-25,beb600b,eco,-54.4,,,-1.8,,0,,,ECO in two sessions on the 
 eco_incremental,2026-12-25,a12d258,eco,,,,,,,,,ECO detailed route with only the 1373 changed nets unrouted and their guides alone: router memory rose about 150 MB/s in iteration 0 (30.9 GB at 20%) and the trial was stopped at about 45 GB; the ECO keeps its whole-block reroute
 make_signoff_f216b99,2026-12-25,f216b99,final,12.5,,0,1.8,57,0,14275,101225,clean checkout make signoff (59f0502 from global route; resumed at f216b99 from the swap stage): whole signoff run FAIL 22 passed; routing drc lvs slack record fail only on stale pending rows; open electrical (5 test-enable pins up to 346 ps) and clocks (19 pins over 60 ps at TT); IR 2.64%; power 131.56 mW; trunk SS core 450.5 ps skew 98.7 ps fab 336.2 ps 67.4 ps; swap 10 cells -11.5 to +12.5 ps
 eco_enable_order,2026-12-25,b84faef,eco,,,,,,,,,repair section of the ECO on the route of make_signoff_f216b99 with the test-enable splits ahead of repair_design: 12 nets split (67 buffers) where repair_design had hidden net3357 (329 ps at _110988_/SE) behind a new unwired net; repair_design then 16 nets 19 buffers; not routed
+eco_enable_routed,2026-12-25,a22d051,eco,9.9,,0,5.3,,2,,,the split-first ECO routed on the route of make_signoff_f216b99: electrical 8 pins at SS (the split buffers inputs up to 348.6 ps) TT FF pass; slack lvs routing pass; drc 2 M6.W.3 markers on a double-width M6 piece; the order is taken back

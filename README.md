@@ -70,7 +70,7 @@ Required tools, all installed on the build machine: the `signoff` command (the p
 
 Figures from run `make_signoff_f216b99` unless another run is named.
 
-- Electrical: 5 clock-gate test-enable pins over Liberty's 320 ps at SS (worst 346 ps, `_110988_/SE`), 4 at TT and FF. They share one scan_en net that runs 110 um from a BUFx6f LVT buffer to 16 copies of one gate and 6 registers (35 fF of wire). On the first route that net stood at 329 ps, over the ECO's 288 ps split threshold, but the ECO's repair_design ran first and moved its pins behind a new buffer on a net that it timed with no wire, so the split skipped it (run `eco_enable_order`). The split now runs first and takes 12 nets on that route; not yet routed. An SLVT driver alone left 4 pins over in the flow's timing (run `eco_swap`).
+- Electrical: 5 clock-gate test-enable pins over Liberty's 320 ps at SS (worst 346 ps, `_110988_/SE`), 4 at TT and FF. They share one scan_en net that runs 110 um from a BUFx6f LVT buffer to 16 copies of one gate and 6 registers (35 fF of wire). On the first route that net stood at 329 ps, over the ECO's 288 ps split threshold, but the ECO's repair_design runs first and moved its pins behind a new buffer on a net that it timed with no wire, so the split skipped it. With the split ahead of repair_design (run `eco_enable_order`, routed) the gates' pins passed at every corner, but 8 inputs of the split's own buffers, still on the net's whole span, stood at up to 348.6 ps at SS, and that route drew 2 M6.W.3 markers on M6; the order was taken back. An SLVT driver alone left 4 pins over in the flow's timing (run `eco_swap`).
 - Clocks: 19 of 17,925 clock pins over 60 ps of slew at TT (worst 105.9 ps, u_reorder.read_row_q[3]), down from 159 (run `make_signoff_4c9c026`). Register-tree leaves with registers up to 86 um apart (clkbuf_3_2_0_clk_reorder_regs: 24.5 fF of wire, 110 ps at SS routed) stood under the tree stage's 90 ps split threshold on its estimate.
 - Clock trunk (own check `trunk`), routed at SS: core insertion 450.5 ps (356.5 ps at TT) against 350, core skew 98.7 ps against 80 (branches on 93.4, merge 85.2, reorder 80.2 ps); fab 336.2 ps and 67.4 ps, both met; fab port registers 26.2 to 26.9 ps from their mean against 25. Eight attempts are recorded (`cts_spines`, `cts_direct_gates`, `cts_span`, `cts_split`, two tree-builder settings in `cts_leaf_pads`, `cts_late_leaves`, and its routed form in this run, which took the core from 483.9 ps and 144.8 ps). What limits it: the root mux, hub driver and hub gate take about 72 ps at SS before the hub gates, and the branch driver and the tree builder's four levels about 180 ps more; a gated register then sits behind a leaf buffer whose gate copies lie up to 100 um apart (99 ps at SS for one such leaf in run `make_signoff_4c9c026`) and the gate itself (45 to 85 ps), while the tree builder does not balance gated branches against free ones.
 - `record`: runs/signoff.csv holds the figures of run `make_signoff_f216b99`, written by `make signoff SIGNOFF_FLAGS=--record`.
@@ -79,5 +79,6 @@ Figures from run `make_signoff_f216b99` unless another run is named.
 - Two branches stay uncovered: `dpe_cdc_fifo` line 104 (a defensive clamp that equal synchronizer depths make unreachable in simulation) and the else branch of `dpe_reorder` line 200 (reachable, but only with a one-cycle read stall lined up to a row, which the ports do not control).
 - `tx_axis_tready` reaches the transmit segmenter's ready logic through three gates, and `csr_hsel` and `m_axi_wready` through two gates and an inverter; every other input has at most two levels before a flop, and every output comes from a flop or is a listed constant.
 - The idle-power check takes its combinational share from the tool's propagation, not from simulation, and its activity comes from the RTL bench.
+- Each ECO route is a new detailed route of the whole block, so its rule results can change from run to run: run `eco_enable_order`'s route drew 2 M6.W.3 markers (an M6 vertical width at an even multiple of the minimum) where run `make_signoff_f216b99`'s had none. Nothing in the flow checks the double-width M6 pieces before sign-off.
 - The ECO's detailed route routes the whole block again (about 50 minutes), because the router, given global routes for every net, reroutes every net. A route that kept the wires of the nets the repair left alone (1,373 changed nets unrouted) took more memory than the machine has, 30.9 GB at a fifth of its first iteration (run `eco_incremental`).
 - The floorplan keeps its own sizing (core 321.25 x 160.65 um); with this run's cell area the cells and macros fill 54.0% of it.
