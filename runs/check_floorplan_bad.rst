@@ -27,5 +27,19 @@ make_signoff_f216b99, whose core the floorplan had sized itself:
    FAIL outline: core 321.246 x 160.650 um (fixed outline 333.828 x 166.860 um)
    PASS aspect: die 323.406 x 162.810 um, 1.986:1
 
-The script exited with 1. The aspect check has not been seen to fail, since no database off 2:1 by more than 1% was at
-hand.
+The script exited with 1.
+
+The aspect check was then run on a copy of the placed database of run make_signoff_234d5bd whose die was made 4 um
+taller at the north edge (``odb::new_Rect`` on the die, nothing else changed):
+
+.. code-block:: text
+
+   openroad -exit bad_aspect.tcl     # read_db place.odb, setDieArea with yMax + 4 um, write_db bad_aspect.odb
+   FLOW_DB=bad_aspect.odb openroad -exit flow/check_floorplan.tcl
+
+   PASS outline: core 333.828 x 166.860 um (fixed outline 333.828 x 166.860 um)
+   FAIL aspect: die 335.988 x 173.020 um, 1.942:1
+   FAIL pin_sides: 923 of 2741 off their edge: tx_axis_tvalid, tx_axis_tready, tx_axis_tlast, ...
+   14 passed, 2 failed
+
+The script exited with 1; the north pins, left where they were, are no longer on the moved edge.
