@@ -8,7 +8,7 @@ SIGNOFF_FLAGS ?=
 TRUNK_CORNERS = slow typical fast
 OWN_CHECKS = trunk power cells xcheck scan
 
-.PHONY: signoff signoff-command trunk-report own-checks
+.PHONY: signoff signoff-command trunk-report clock-trace own-checks
 
 # TRUNK REPORT
 # One session for each corner on the routed database, with the block's extracted parasitics. Each corner also leaves
@@ -25,6 +25,16 @@ trunk-report: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/erquy_dpe.spef
 		grep -q '^TRUNK PASS' $(CHECK_DIR)/trunk/$$corner.log || failed=1; \
 	done; \
 	exit $$failed
+
+# CLOCK TRACE
+# `make clock-trace TRACE_PINS='<pin> ...'` lists every cell from each clock pin back to its clock port on the routed
+# database, at TRACE_CORNER (default slow), to read where an early or late register's insertion goes.
+TRACE_CORNER ?= slow
+clock-trace: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/erquy_dpe.spef
+	@test -n "$(TRACE_PINS)" || { echo "clock-trace: TRACE_PINS names no pin"; exit 1; }
+	TRACE_DB=$(FLOW_DIR)/6_final.odb TRACE_CORNER=$(TRACE_CORNER) TRACE_SPEF=$(VIEWS_DIR)/erquy_dpe.spef \
+	TRACE_PINS='$(TRACE_PINS)' FLOW_DIR=$(FLOW_DIR) \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/clock_trace.tcl
 
 signoff-command: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/erquy_dpe.log; \
