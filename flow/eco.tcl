@@ -52,13 +52,26 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK LEAVES
-# A clock driver whose sink sees more than eco_clock_slew ps at SS takes the next size up. Sign-off bounds clock pins
+# A clock driver whose sink sees more than eco_clock_slew ps at SS is mended at its cause. Sign-off bounds clock pins
 # at 60 ps at TT, and the routed pins near that bound read 4 to 16% more at SS (run eco_enable_routed); the tree stage
 # splits leaves on its estimate, and in run make_signoff_f216b99 the routed wire still took 19 register pins over it.
+# - A leaf buffer whose every sink lies more than eco_leaf_reach um away (Manhattan, cell origins) moves to their
+#   centroid, with its dummy loads (inverters with no output, which the tree builder hangs on a leaf to balance it).
+#   In run make_signoff_234d5bd the tree builder had left clkbuf_4_3__f_clk_rx_regs 47 to 58 um from all 7 of its
+#   registers and clkbuf_3_4__f_clk_tx_regs 45 to 60 um from all 8 of its registers; upsized to BUFx16f they still
+#   gave 78.3 and 60.3 ps at TT. Moved on that run's routed database (run eco_leaf_split), they gave 14.4 and 16.6 ps
+#   at SS, and their registers' clock arrivals moved by +1.6 and +5.6 ps.
+# - Any other driver (a leaf with near sinks, or a gate) takes the next size up. A copy of the buffer at its far
+#   sinks' centroid, fed from its own input net, was tried in run eco_leaf_split and took 418 hold endpoints below
+#   zero after the new route (worst -54.9 ps at FF): the repair had timed the copies without wires, and a copy at
+#   the centroid of sinks on both sides of the buffer lengthened the path to some of them.
 set eco_clock_slew 60.0
+set eco_leaf_reach 25.0
 set eco_clock_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
 set eco_gate_sizes {ICGx2 ICGx4 ICGx6p67DC ICGx8DC}
+set dbu [$block getDbUnitsPerMicron]
 set clock_upsized 0
+set clock_moved 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^(BUF|ICG)[^_]*_ASAP7_75t_(\w+)$} $master_name -> kind vt]} continue
@@ -67,16 +80,50 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL"} continue
   set worst 0.0
   set clock_sinks 0
+  set far {}
+  set near 0
+  set dummies {}
+  lassign [$inst getLocation] driver_x driver_y
   foreach iterm [$output getITerms] {
     if {[$iterm isOutputSignal]} continue
-    set sink_master [[$iterm getInst] getMaster]
+    set sink [$iterm getInst]
+    set sink_master [$sink getMaster]
+    if {[string match INV* [$sink_master getName]] && [[$sink findITerm Y] getNet] eq "NULL"} {
+      lappend dummies $sink
+      continue
+    }
+    lassign [$sink getLocation] sink_x sink_y
+    if {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($dbu) > $eco_leaf_reach} {
+      lappend far $sink
+    } else {
+      incr near
+    }
     if {[[$iterm getMTerm] getName] ni {CLK clk wclk rclk}} continue
     if {![$sink_master isSequential] && ![$sink_master isBlock] && ![string match ICG* [$sink_master getName]]} continue
     incr clock_sinks
-    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
+    set slew [get_property [get_pins "[$sink getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
     set worst [expr {max($worst, $slew)}]
   }
   if {!$clock_sinks || $worst <= $eco_clock_slew} continue
+  if {$kind eq "BUF" && [llength $far] && !$near} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      lassign [$sink getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    foreach cell [concat [list $inst] $dummies] {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    incr clock_moved
+    puts [format "clock leaf %s (%s): %.1f ps at a sink, moved to its %d sinks at %.1f %.1f" [$inst getName] \
+      $master_name $worst [llength $far] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    continue
+  }
   set size [lindex [split $master_name _] 0]
   set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
   if {[lsearch -exact $sizes $size] < 0 || $next eq ""} {
@@ -87,7 +134,7 @@ foreach inst [$block getInsts] {
   incr clock_upsized
   puts [format "clock driver %s: %s to %s for %.1f ps at a sink" [$inst getName] $master_name $next $worst]
 }
-puts "clock drivers upsized: $clock_upsized"
+puts "clock drivers upsized: $clock_upsized, leaves moved: $clock_moved"
 
 # REPAIR
 # The global router keeps the routing stage's reserves and follows the repair's changes.
@@ -157,12 +204,12 @@ repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 
 # PLACEMENT
-# Cells that the repair left alone are locked, so that the legalizer moves only the new and resized ones.
+# Cells that the repair left alone are locked, so that the legalizer moves only the new, moved and resized ones.
 set touched 0
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
     incr touched
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
