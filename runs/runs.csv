@@ -44,3 +44,4 @@ cts_balance_levels,2026-12-26,234d5bd,cts,,,,,,,,,clock_tree_synthesis -balance_
 make_signoff_234d5bd,2026-12-26,ddb8f8f,final,17.2,,0,1.8,1,0,14518,97971,clean checkout make signoff at 234d5bd (to the ECO route) and again at ddb8f8f from the swap stage (hold mends): SIGNOFF OPEN 27 passed and clocks open (10 register clock pins over 60 ps at TT worst 78.3 ps); electrical slack drc routing lvs ir goals pass; die 335.988 x 169.02 um util 50.5%; trunk SS core 398.5 ps skew 110.0 ps (TT 328.4 FF 292.6 met) fab 285.7 ps 74.0 ps; hold buffers 11942; IR 2.58%; power 136.34 mW; idle 9.0%; SLVT 6.96%; scan 22899 bits 0 mismatches
 eco_leaf_split,2026-12-26,e576015,eco,32.9,,0,-54.9,,,,,ECO on the routed database of make_signoff_234d5bd with far clock leaves moved (2) or split into copies (19): register clock pins over 60 ps at TT 10 to 0 (worst 45.3 ps); hold -54.9 ps at FF with 418 endpoints below zero after the new route (copies timed without wires); always-on branch latest 398.5 to 370.0 ps at SS; merge branch 377.5 to 419.3 ps; move taken and copy not
 make_signoff_026a4ba,2026-12-26,026a4ba,final,16.5,,0,2.2,1,0,14518,97971,clean checkout make groute and make route at e576015 then make signoff from the ECO at 9f3a32b and the sign-off and own checks at 026a4ba (pending row only): SIGNOFF PASS 28 passed; clock pins over 60 ps at TT 0 (worst 44.8 ps) after 2 far leaves moved in the ECO; trunk SS core 398.7 ps skew 109.0 ps (TT 328.6 FF 292.7) fab 287.2 ps 74.4 ps; core port registers 28.6 ps; hold buffers 11942; IR 2.58%; power 136.32 mW; idle 9.0%; SLVT 6.96%; scan 22899 bits 0 mismatches
+release_1.0,2026-12-26,026a4ba,release,16.5,,0,2.2,1,0,14518,97971,signoff run --release at 026a4ba after make_signoff_026a4ba: SIGNOFF PASS 29 passed (record compared 17 figures); trunk open as an own item; .ci/run passed on a clean clone with an empty HOME
