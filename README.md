@@ -2,51 +2,54 @@
 
 Erquy-DPE is the data protection engine of one 200 Gb/s fabric port of an NVMe-over-fabrics storage controller. On transmit it reads 512-byte blocks from memory, adds the T10 protection field (CRC-16 guard, application tag, reference tag) and sends 1 KiB packets with a CRC-32 ICRC. On receive it checks the ICRC, reorders packets in a 32 KiB buffer, merges partial guards, checks guard and tags, strips the protection field and writes the data to memory. It is one flat ASAP7 block, `erquy_dpe`, with core_clk at 1.0 GHz, fab_clk at 1.1 GHz, 13 SRAM macros and a regionally gated clock trunk.
 
-**Status: not signed off.** The last full run, `make_signoff_234d5bd`, gave SIGNOFF OPEN: 27 groups pass and only `clocks` is open (10 register clock pins over 60 ps of slew at TT); the own trunk check misses core insertion and skew. It ran `make signoff` from a clean checkout of commit 234d5bd through synthesis, placement, the tree, both routes and the ECO, and again at commit ddb8f8f from the swap stage, which had gained its hold mends, through GDS, the hand-off views, the whole `signoff run` in func and shift at SS, TT and FF, and the own checks. No release has been named yet. RTL frozen at commit 8f33cb5; the outline is fixed at 335.988 x 169.02 um.
-
-![Routed database of run make_signoff_234d5bd: cells coloured by unit, the four reorder banks in the middle row, fragment SRAM at the east, register files in the south band, core_clk spines in red from the clock hub at the north centre, fab_clk spines in violet from the south, pin groups on the edges](runs/make_signoff_234d5bd_layout.png)
+![Routed database of run make_signoff_026a4ba: cells coloured by unit, the four reorder banks in the middle row, fragment SRAM at the east, register files in the south band, core_clk spines in red from the clock hub at the north centre, fab_clk spines in violet from the south, pin groups on the edges](runs/make_signoff_026a4ba_layout.png)
 
 ## Targets
 
-From run `make_signoff_234d5bd` unless another run is named; every run is recorded in `runs/`. Figures that rest on the SRAM macros' typical-only views are estimates.
+From run `make_signoff_026a4ba` unless another run is named; every run is recorded in `runs/`. Figures that rest on the SRAM macros' typical-only views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off in func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass, `clocks` open | `signoff run` |
+| Sign-off in func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 groups; with `--release`, 29 (run `release_1.0`) | `signoff run` |
 | Transmit and receive cycles per 4 KiB, sustained | at most 160 | 141 and 139 | signoff `bench` |
 | Coverage of the RTL | 90% of lines and branches | 100% lines, 99.7% branches | signoff `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff `mutants` |
 | Outline | die 55,700 to 57,900 um2, 2:1 | 335.988 x 169.02 um (56,789 um2, 1.988:1) | signoff `goals` |
 | Utilization of the core | 50% | 50.5% (14,518 um2 of cells, 13,406 um2 of macros) | signoff `size` |
-| Setup, worst of both modes | no negative slack | func SS +17.2 ps, TT +142.8 ps, FF +193.4 ps | signoff `slack` |
-| Hold, worst of both modes | no negative slack | func and shift FF +1.8 ps (two registers moved to RVT by the swap stage), SS +10.3 ps, TT +6.7 ps | signoff `slack` |
+| Setup, worst of both modes | no negative slack | func SS +16.5 ps, TT +142.6 ps, FF +190.2 ps | signoff `slack` |
+| Hold, worst of both modes | no negative slack | func and shift FF +2.2 ps, SS +8.4 ps, TT +6.6 ps | signoff `slack` |
 | Slew, capacitance, fanout | Liberty and SDC limits | all pins within | signoff `electrical` |
-| Clock-pin slew | at most 60 ps at TT | 10 of 17,925 register clock pins over (worst 78.3 ps) | signoff `clocks` |
-| Routing, DRC, LVS | clean | 0 violations, 0 opens, 0 shorts, 0 DRC markers, 931,553 vias | signoff `routing`, `drc`, `lvs` |
+| Clock-pin slew | at most 60 ps at TT | 0 of 17,925 register clock pins over (worst 44.8 ps) | signoff `clocks` |
+| Routing, DRC, LVS | clean | 0 violations, 0 opens, 0 shorts, 0 DRC markers, 931,069 vias | signoff `routing`, `drc`, `lvs` |
 | Global-route overflow | none | 1 gcell (M6), cleared by the detailed router | flow/groute.tcl |
 | Static IR drop | at most 3% per rail | 2.58% | signoff `ir` |
 | Gate clock-pin arrivals | within 20 ps | 0.9 ps at SS | `make trunk-report` |
-| Insertion delay per domain | at most 350 ps | core 398.5 ps at SS, 328.4 TT, 292.6 FF; fab 285.7, 228.7, 198.6 ps | `make trunk-report` |
-| Skew per domain | at most 80 ps | core 110.0 ps at SS, 99.9 TT, 94.4 FF; fab 74.0, 67.5, 64.0 ps | `make trunk-report` |
-| Port registers about the domain mean | within 25 ps | core 34.0 ps at SS, fab 23.9 ps; signoff's port-skew items pass | `make trunk-report` |
-| Idle power against full load | at most 20% | 9.0% (10.11 of 112.56 mW of standard cells, routed, extracted) | `make check-power` |
+| Insertion delay per domain | at most 350 ps | core 398.7 ps at SS, 328.6 TT, 292.7 FF; fab 287.2, 229.8, 199.5 ps | `make trunk-report` |
+| Skew per domain | at most 80 ps | core 109.0 ps at SS, 99.0 TT, 93.5 FF; fab 74.4, 67.8, 65.2 ps | `make trunk-report` |
+| Port registers about the domain mean | within 25 ps | core 28.6 ps at SS (32.1 TT, 35.6 FF), fab 23.3 ps; signoff's port-skew items pass | `make trunk-report` |
+| Idle power against full load | at most 20% | 9.0% (10.09 of 112.57 mW of standard cells, routed, extracted) | `make check-power` |
 | SLVT share of cells | at most 28% | 6.96% of cells, 11.24% of area (97,971 cells, 7,133 taps) | `make check-cells` |
 | Scan chains | every flop on a chain, shift passes | 17,925 flops on 8 chains (2,542 to 2,543 core, 1,335 fab), reordered by clock leaf; shift simulation on the final netlist: 22,899 bits, 0 mismatches | `make check-scan` |
 | No control output unknown after reset | Icarus four-state run | pass, 0 unknown controls in 420 samples | `make check-x` |
-| Hold buffers | (efficiency) | 11,942 (10,736 at the tree stage, 1,206 in the ECO), 2.2% of standard-cell area; 16,099 in run `eco_enable_routed` | `make hold-classes` |
+| Hold buffers | (efficiency) | 11,942 (10,736 at the tree stage, 1,206 in the ECO), 2.2% of standard-cell area | `make hold-classes` |
+
+## Status
+
+**Signed off: SIGNOFF PASS.** Run `make_signoff_026a4ba` gave SIGNOFF PASS with 28 groups in func and shift at SS, TT and FF. It ran from a clean checkout: synthesis to the detailed route at commit e576015, the ECO and the stages after it at 9f3a32b, and the views, the whole `signoff run` and the own checks at 026a4ba. Between these commits no flow input changed but flow/eco.tcl, which the ECO read in its final form (`runs/make_signoff_026a4ba.rst`). `signoff run --release` at the same commit also gave SIGNOFF PASS, with 29 groups. The own trunk check stays open: the clock trunk misses its core insertion, skew and port-register bounds. RTL frozen at commit 8f33cb5; the outline is fixed at 335.988 x 169.02 um.
+
+**Release 1.0 is commit 026a4ba** (tag `release-1.0`), from run `make_signoff_026a4ba`; `runs/release_1.0.rst` records its release run and CI.
 
 ## Open items
 
-- Clocks (signoff `clocks`, pending): 10 of 17,925 register clock pins over 60 ps of slew at TT, worst 78.3 ps (`u_rx_check.entry_count_q[0]`), down from 19 and 105.9 ps in run `make_signoff_f216b99`. Seven hang on `clkbuf_4_3__f_clk_rx_regs`, a BUFx16f already at the largest size, whose wire dominates; the ECO mends a leaf only by sizing it, not by splitting it.
-- Clock trunk (own check `trunk`, pending): core insertion 398.5 ps at SS against 350 (met at TT and FF), core skew 110.0 ps at SS against 80, core port registers 34.0 ps from their mean against 25; the fab domain meets every bound. Best of eleven attempts; the limits are the distance from the north-centre hub to the south corners, leaf buffers hung up to 90 um from the tree builder's last level, and the skew that the ECO's leaf sizing adds after the tree stage (`doc/plan.rst`, Clocking).
-- The gate trees' leaf buffers drive the 5.9 fF clock inputs of ICGx6p67DC and ICGx8DC gates, whose clock pins read up to 130 ps at TT; sign-off counts register and SRAM clock pins only.
-- Hold buffers at ports (4,914) and on functional paths (2,835) grew in this run; their causes were not traced (`runs/make_signoff_234d5bd.rst`).
-- The Liberty model reads setup at the data ports up to 54 ps and hold up to 75 ps better than the netlist with its SPEF, and the reset pins 229 to 360 ps better (run `views_trial`, on an earlier database), so port hold and resets are to be signed off on the netlist (`doc/integration.rst`).
+- Clock trunk (own check `trunk`, pending): core insertion 398.7 ps at SS against 350 (met at TT and FF), core skew 109.0 ps at SS against 80, core port registers 28.6 ps from their mean against 25; the fab domain meets every bound. Best of twelve attempts. The limits: about 94 ps to the branch drivers, up to 113 um of wire to each register-tree root, and four tree levels that zig-zag across the die (the latest sink, an always-on synchronizer, is traced in `runs/clock_trace_make_signoff_234d5bd.txt`); see `doc/plan.rst`, Clocking.
+- The gate trees' leaf buffers drive the 5.9 fF clock inputs of ICGx6p67DC and ICGx8DC gates, whose clock pins read up to 130 ps at TT in run `make_signoff_234d5bd`; sign-off counts register and SRAM clock pins only.
+- Hold buffers at ports (4,914) sit mostly on inputs whose minimum delay is 0 ps from the domain's mean arrival, so a port register clocked after the mean needs the difference as data delay; the functional class (2,835) was not traced path by path.
+- The Liberty model reads setup at the data ports up to 54 ps and hold up to 75 ps better than the netlist with its SPEF, and the reset pins 229 to 360 ps better (run `views_trial`), so port hold and resets are to be signed off on the netlist (`doc/integration.rst`).
 - The rtl check rests 179 of 57,997 compare points on random simulation, and compares with scan_en and scan_mode at 0.
 - Two mutant survivors cannot be seen at the ports (`dpe_axi_rd` line 212, `dpe_rx_check` line 460), and two branches stay uncovered (`dpe_cdc_fifo` line 104, `dpe_reorder` line 200).
 - `tx_axis_tready` reaches the segmenter's ready logic through three gates, `csr_hsel` and `m_axi_wready` through two gates and an inverter, against the plan's rule of registered ports.
 - The idle-power check takes its combinational share from the tool's propagation and its activity from the RTL bench.
-- Each ECO route is a new detailed route of the whole block (about 50 minutes); a route that kept the untouched nets' wires needed more memory than the machine has (run `eco_incremental`).
+- Each ECO route is a new detailed route of the whole block (about 50 minutes); a route that kept the untouched nets' wires needed more memory than the machine has (run `eco_incremental`). The ECO's clock-leaf copies broke hold (run `eco_leaf_split`), so only leaves whose sinks are all far are moved.
 
 ## Building and testing
 
