@@ -3,9 +3,9 @@ Erquy-DPE integration notes
 
 Erquy-DPE is one hard block, ``erquy_dpe``, placed between the two ends of the controller's flash-to-buffer ring, with the RDMA transport to the north and the memory fabric router to the south. The controller has two copies, one per fabric port. These notes list what the chip level must provide. Port formats and behaviour are in the interface specification.
 
-Figures name the run that made them. Run ``make_signoff_234d5bd`` is the last whole sign-off run and the first on the fixed outline. Its final database is the one that the views, the trunk report and the ring pin table below were read from. Its sign-off is open: 27 groups pass, and only ``clocks`` stays open, with 10 register clock pins over 60 ps of slew at TT. The worst setup slack is +17.2 ps (func, SS) and the worst hold slack +1.8 ps (func and shift, FF).
+Figures name the run that made them. Run ``make_signoff_026a4ba`` is the last whole sign-off run, and its sign-off commit 026a4ba is release 1.0. Its final database is the one that the views, the trunk report and the ring pin table below were read from. Its sign-off passed: SIGNOFF PASS with 28 groups, and 29 with ``--release``. The worst setup slack is +16.5 ps (func, SS) and the worst hold slack +2.2 ps (func and shift, FF). The previous whole run on the fixed outline, ``make_signoff_234d5bd``, had the same floorplan, pins and detailed route before its ECO; its abstract is the same as this run's.
 
-Older figures come from run ``make_signoff_f216b99``, the previous whole sign-off run on the earlier outline of 323.406 x 162.81 um, and from run ``eco_enable_routed``, an ECO trial on its routed database with the same outline and pins. The views trial read the views of run eco_enable_routed into a small top (run ``views_trial``) and has not been repeated on the fixed outline.
+Older figures come from run ``make_signoff_f216b99``, the whole sign-off run on the earlier outline of 323.406 x 162.81 um, and from run ``eco_enable_routed``, an ECO trial on its routed database with the same outline and pins. The views trial read the views of run eco_enable_routed into a small top (run ``views_trial``) and read those of run make_signoff_026a4ba again on the fixed outline (run ``views_trial_026a4ba``).
 
 Placement
 ---------
@@ -13,10 +13,10 @@ Placement
 Outline
 ~~~~~~~
 
-The outline is fixed at RTL freeze. The flow builds it, and run make_signoff_234d5bd routed the block in it at 50.5% utilization, with a 2:1 aspect. The earlier outline is given for comparison only.
+The outline is fixed at RTL freeze. The flow builds it, and run make_signoff_026a4ba routed the block in it at 50.5% utilization, with a 2:1 aspect. The earlier outline is given for comparison only.
 
 ==============  ==================================  ==================================
-                Fixed, run make_signoff_234d5bd     Earlier, run make_signoff_f216b99
+                Fixed, run make_signoff_026a4ba     Earlier, run make_signoff_f216b99
 ==============  ==================================  ==================================
 die             335.988 x 169.02 um                 323.406 x 162.81 um
 die area        56,788.7 um2                        52,653.7 um2
@@ -25,7 +25,7 @@ core margin     1.08 um on every side               1.08 um on every side
 utilization     50.5%                               54.0%
 ==============  ==================================  ==================================
 
-The abstract of run make_signoff_234d5bd has the fixed outline, ``SIZE 335.988 BY 169.02``. Every view that ``make views`` wrote from that run's final database belongs to this outline. The views trial below read the views of the earlier outline (run eco_enable_routed).
+The abstract of run make_signoff_026a4ba has the fixed outline, ``SIZE 335.988 BY 169.02``. Every view that ``make views`` wrote from that run's final database belongs to this outline, and the views trial below read them (run views_trial_026a4ba).
 
 Layers and pins
 ~~~~~~~~~~~~~~~
@@ -40,7 +40,7 @@ M4, M6    also the ring pins, west and east        pins, 0.024 um (M4) or 0.032 
 M5        also the north and south pins            pins, 0.024 um wide
 ========  =======================================  =========================================
 
-The table describes the abstract of run make_signoff_234d5bd. Every signal pin reaches 0.240 um into the outline from its edge. The M9 straps run the full height of the core, in VDD and VSS pairs every 10.8 um, so the top's M9 grid lands on them directly. The abstract used to block M9 over the whole outline, which hid these pins from a top router (run views_trial); it now leaves M9 open (run make_signoff_234d5bd).
+The table describes the abstract of run make_signoff_026a4ba. Every signal pin reaches 0.240 um into the outline from its edge. The M9 straps run the full height of the core, in VDD and VSS pairs every 10.8 um, so the top's M9 grid lands on them directly. The abstract used to block M9 over the whole outline, which hid these pins from a top router (run views_trial); it now leaves M9 open (runs make_signoff_234d5bd and make_signoff_026a4ba).
 
 ================  ======  ==================================================================
 Interface         Edge    Placement
@@ -63,14 +63,14 @@ Keep-outs
 - The top places no cell and draws no wire inside the outline on M1 to M8. The abstract blocks those layers whole.
 - The chip may cross the block on M9 only with its supply grid. The abstract leaves M9 open between the straps, so the top's own routing rules must keep signals off it.
 - The block keeps its cells inside the core, 1.08 um from the outline. How close the top's rows may come to the outline follows the top's rules; we have not run the top's DRC against the abstract.
-- The north and south edges carry 1,683 pins on M5, and the ring edges 529 each (run make_signoff_234d5bd). The top needs room outside these edges to reach them; the ring needs none where its neighbours abut.
+- The north and south edges carry 1,683 pins on M5, and the ring edges 529 each (run make_signoff_026a4ba). The top needs room outside these edges to reach them; the ring needs none where its neighbours abut.
 
 Ring abutment
 ~~~~~~~~~~~~~
 
-The ring crosses the block from west to east. Each bit enters on the west edge at the same height, on the same layer and with the same width as it leaves on the east edge. The pins alternate M4 and M6, 0.064 um apart on average, from bit 0 at 3.036 um above the die's south edge to the valid bit at 36.828 um (run make_signoff_234d5bd). A neighbour that abuts either edge puts its own ring pins at those heights, layers and widths, so that each bit's wire has no jog.
+The ring crosses the block from west to east. Each bit enters on the west edge at the same height, on the same layer and with the same width as it leaves on the east edge. The pins alternate M4 and M6, 0.064 um apart on average, from bit 0 at 3.036 um above the die's south edge to the valid bit at 36.828 um (run make_signoff_026a4ba). A neighbour that abuts either edge puts its own ring pins at those heights, layers and widths, so that each bit's wire has no jog.
 
-``make ring-pin-table`` writes the table from the final database and fails where a bit leaves at another height, layer or width than it enters. The table of run make_signoff_234d5bd is runs/ring_pins_make_signoff_234d5bd.csv; all 529 bits pass, and every height equals the floorplan's input table, flow/ring_pins.csv. The heights, layers and widths are those of the earlier outline (run eco_enable_routed), since they do not depend on the outline. Only the east pins moved, with the die's width.
+``make ring-pin-table`` writes the table from the final database and fails where a bit leaves at another height, layer or width than it enters. The table of run make_signoff_026a4ba is runs/ring_pins_make_signoff_026a4ba.csv; all 529 bits pass, and every height equals the floorplan's input table, flow/ring_pins.csv. The heights, layers and widths are those of the earlier outline (run eco_enable_routed), since they do not depend on the outline. Only the east pins moved, with the die's width.
 
 Clocks
 ------
@@ -102,37 +102,37 @@ shift    1          1        scan_clk through both root muxes     erquy_dpe_shif
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The top balances its registers that talk to the block to each domain's mean arrival. ``make trunk-report`` writes a hand-off file per corner, checks/trunk/<corner>.report, with each region's gate and tap arrivals, its sinks' earliest, latest and mean arrival, and the port registers against their domain's mean; runs/trunk_report_make_signoff_234d5bd.txt holds an excerpt. Arrivals are the latest rising edge, in ps after the edge at the driver of the clock pin (a BUFx2 in the block's environment), with the block's derates and extracted wires, in functional mode (run make_signoff_234d5bd).
+The top balances its registers that talk to the block to each domain's mean arrival. ``make trunk-report`` writes a hand-off file per corner, checks/trunk/<corner>.report, with each region's gate and tap arrivals, its sinks' earliest, latest and mean arrival, and the port registers against their domain's mean; runs/trunk_report_make_signoff_026a4ba.txt holds an excerpt. Arrivals are the latest rising edge, in ps after the edge at the driver of the clock pin (a BUFx2 in the block's environment), with the block's derates and extracted wires, in functional mode (run make_signoff_026a4ba).
 
 ======  ======  ========  ======  =====  ======  ========  ======  =====
 Corner  core    earliest  latest  skew   fab     earliest  latest  skew
         mean                             mean
 ======  ======  ========  ======  =====  ======  ========  ======  =====
-SS      334.1   288.6     398.5   110.0  235.6   211.7     285.7   74.0
-TT      265.4   228.5     328.4   99.9   181.5   161.2     228.7   67.5
-FF      229.8   198.2     292.6   94.4   153.1   134.5     198.6   64.0
+SS      333.6   289.7     398.7   109.0  236.1   212.8     287.2   74.4
+TT      264.9   229.6     328.6   99.0   181.8   162.0     229.8   67.8
+FF      229.3   199.2     292.7   93.5   153.3   134.3     199.5   65.2
 ======  ======  ========  ======  =====  ======  ========  ======  =====
 
-The core domain misses the 350 ps limit on insertion at SS (398.5 ps) and meets it at TT and FF. It misses the 80 ps limit on skew at every corner. The fab domain meets every bound (run make_signoff_234d5bd). The trunk item stays open in signoff/pending. The gate clock pins of the five core regions lie within 1.0 ps of each other at every corner (55.1 to 55.9 ps at SS).
+The core domain misses the 350 ps limit on insertion at SS (398.7 ps) and meets it at TT and FF. It misses the 80 ps limit on skew at every corner. The fab domain meets every bound (run make_signoff_026a4ba). The trunk item stays open in signoff/pending. The gate clock pins of the five core regions lie within 1.0 ps of each other at every corner (55.1 to 56.0 ps at SS).
 
-The port budgets count from the domain's mean. The port registers stand against it as follows (run make_signoff_234d5bd):
+The port budgets count from the domain's mean. The port registers stand against it as follows (run make_signoff_026a4ba):
 
 ============  =======  ==========  ================  ================  ================
 Interface     Domain   Registers   SS (ps)           TT (ps)           FF (ps)
 ============  =======  ==========  ================  ================  ================
-tx_axis       core     288         -27.3 to +34.0    -18.5 to +37.2    -12.7 to +40.8
-rx_axis       core     312         -2.9 to +15.9     +1.4 to +17.0     +3.7 to +19.0
-cmd           core     130         -8.7 to +13.9     -0.1 to +16.8     +4.8 to +18.7
-cpl           core     107         -6.1 to +13.9     -4.8 to +11.2     -4.0 to +9.9
-m_axi read    fab      301         -14.7 to +12.4    -12.2 to +13.1    -10.7 to +13.4
-m_axi write   fab      304         -13.3 to +22.0    -12.3 to +17.0    -13.5 to +17.0
-csr           fab      50          -5.4 to +23.8     -6.3 to +18.3     -6.7 to +15.4
-ring          fab      1,058       -23.9 to +16.5    -20.3 to +11.1    -18.6 to +8.3
+tx_axis       core     288         -26.3 to +28.6    -17.5 to +32.1    -11.6 to +35.6
+rx_axis       core     312         -1.4 to +17.5     +2.8 to +17.9     +5.0 to +19.8
+cmd           core     130         -9.3 to +14.5     -0.6 to +16.2     +4.3 to +18.1
+cpl           core     107         -4.4 to +12.4     -3.3 to +10.9     -2.6 to +10.1
+m_axi read    fab      301         -14.1 to +13.2    -11.7 to +13.9    -10.2 to +14.2
+m_axi write   fab      304         -13.8 to +21.8    -12.1 to +17.0    -13.3 to +17.0
+csr           fab      50          -5.9 to +22.9     -6.9 to +17.4     -7.4 to +14.5
+ring          fab      1,058       -23.3 to +16.8    -19.8 to +11.3    -18.0 to +8.4
 ============  =======  ==========  ================  ================  ================
 
-The plan bounds them at 25 ps. The fab port registers stay within 23.9 ps of their mean at every corner. The tx_axis registers miss the bound at every corner: they stand up to 34.0 ps after the core mean at SS, 37.2 ps at TT and 40.8 ps at FF, and 27.3 ps before it at SS. The other core interfaces stay within 19.0 ps (run make_signoff_234d5bd).
+The plan bounds them at 25 ps. The fab port registers stay within 23.3 ps of their mean at every corner. The tx_axis registers miss the bound at every corner: they stand up to 28.6 ps after the core mean at SS, 32.1 ps at TT and 35.6 ps at FF, and 26.3 ps before it at SS. The other core interfaces stay within 19.8 ps (run make_signoff_026a4ba). Sign-off's own port-skew items, with their bounds of 50 ps (core_clk) and 45.45 ps (fab_clk), pass at every corner.
 
-In shift mode the trial on the earlier outline measured the mean arrival of scan_clk at the registers below each root mux, midway between early and late and from the pin itself: 359.1 ps (core) and 275.9 ps (fab) at SS, 276.3 and 214.4 ps at TT, 232.5 and 180.6 ps at FF (run views_trial). The tester's side balances to these until the trial is repeated on the fixed outline.
+In shift mode the views trial measured the mean arrival of scan_clk at the registers below each root mux, midway between early and late and from the pin itself: 316.1 ps (core) and 254.0 ps (fab) at SS, 252.2 and 204.7 ps at TT, 219.2 and 178.3 ps at FF (run views_trial_026a4ba, on the fixed outline). The tester's side balances to these.
 
 Resets
 ------
@@ -179,12 +179,12 @@ erquy_dpe.lef, erquy_dpe.gds         the abstract and the layout
 
 - The kit's extraction rules hold one RC corner, so there is one SPEF. The slow and fast corners differ in their cells only.
 - The Liberty models are written without the block's input drivers, since the top counts its own, and with the block's derates. A top that derates every cell must leave the model's instance out.
-- 114 ports have no arc in either mode: 70 outputs that tie cells drive through a buffer, and 44 unused inputs with no net (csr_hwdata 31:2, csr_haddr 1:0, csr_htrans 0, rx_axis_tuser 31:21). scan_mode and scan_en are constants in both modes and have none either (run views_trial).
+- 114 ports have no arc in either mode: 70 outputs that tie cells drive through a buffer, and 44 unused inputs with no net (csr_hwdata 31:2, csr_haddr 1:0, csr_htrans 0, rx_axis_tuser 31:21). scan_mode and scan_en are constants in both modes and have none either (runs views_trial and views_trial_026a4ba).
 
 Exceptions
 ~~~~~~~~~~
 
-The hand-off SDCs carry each exception under the comment that gives its reason in constraints/. In shift, the held test enables take one command per clock gate's test enable pin (1,881), which makes 1,886 commands in that mode against 10 in func (run make_signoff_234d5bd).
+The hand-off SDCs carry each exception under the comment that gives its reason in constraints/. In shift, the held test enables take one command per clock gate's test enable pin (1,881), which makes 1,886 commands in that mode against 10 in func (runs make_signoff_234d5bd and make_signoff_026a4ba).
 
 =================================================  ======  ===========================================================
 Exception                                          Mode    Reason
@@ -215,20 +215,20 @@ Each reset pin is referred to its own clock (to scan_clk in shift) with an input
 Model against netlist
 ~~~~~~~~~~~~~~~~~~~~~
 
-In run views_trial, on the database of run eco_enable_routed and its earlier outline, a top registered every port of the block on its domain's clock, arriving at the block's mean, and timed the ports once from the Liberty model and once from the netlist with its SPEF. The model is optimistic:
+In run views_trial_026a4ba, on the views of run make_signoff_026a4ba, a top registered every port of the block on its domain's clock, arriving at the block's mean, and timed the ports once from the Liberty model and once from the netlist with its SPEF. The model is optimistic:
 
 ======  ======  =====================  =====================  ====================
 Mode    Corner  Setup, data ports      Hold, data ports       Reset pins
 ======  ======  =====================  =====================  ====================
-func    SS      up to 52.4 ps better   up to 74.1 ps better   342.0 ps better
-func    TT      up to 33.2 ps better   up to 53.9 ps better   268.2 ps better
-func    FF      up to 24.1 ps better   up to 42.1 ps better   229.3 ps better
-shift   SS      up to 54.1 ps better   up to 75.3 ps better   359.8 ps better
-shift   TT      up to 33.9 ps better   up to 54.8 ps better   281.3 ps better
-shift   FF      up to 24.6 ps better   up to 42.8 ps better   240.0 ps better
+func    SS      up to 43.8 ps better   up to 75.2 ps better   317.3 ps better
+func    TT      up to 31.1 ps better   up to 57.8 ps better   253.6 ps better
+func    FF      up to 22.7 ps better   up to 49.2 ps better   220.1 ps better
+shift   SS      up to 44.7 ps better   up to 75.5 ps better   333.6 ps better
+shift   TT      up to 31.7 ps better   up to 58.0 ps better   265.9 ps better
+shift   FF      up to 23.2 ps better   up to 49.2 ps better   230.4 ps better
 ======  ======  =====================  =====================  ====================
 
-The hold differences sit on the outputs, the setup differences on the inputs. The reset pins differ by construction: the model turns each reset's bound into a setup arc that credits the block's clock insertion, and a top bound that ignores clock latency then counts that credit. We have not traced the data ports' differences. Until we have, the top signs off hold at the block's ports, and the reset pins, on the netlist with its SPEF, and uses the models for planning with these margins. The worst port slack from the netlist was +437.0 ps setup and +4.9 ps hold in func at SS and FF (ring_in_valid, cpl_data[75]). The trial has not been repeated on the fixed outline, so these margins are those of run eco_enable_routed.
+The hold differences sit on the outputs, the setup differences on the inputs, as they did on the earlier outline (run views_trial, up to 54.1 ps and 75.3 ps). The reset pins differ by construction: the model turns each reset's bound into a setup arc that credits the block's clock insertion, and a top bound that ignores clock latency then counts that credit. We have not traced the data ports' differences. Until we have, the top signs off hold at the block's ports, and the reset pins, on the netlist with its SPEF, and uses the models for planning with these margins. The worst port slack from the netlist was +465.5 ps setup in func at SS (tx_axis_tready) and +0.3 ps hold in shift at FF (tx_axis_tdata[251], +0.6 ps in func), where the top's capture register stands at the block's mean arrival.
 
 Power
 -----
@@ -238,15 +238,15 @@ The block's supplies are the M9 straps of its mesh, on which the chip's M9 grid 
 ======================  ===================================================================  ====================
 Figure                  Value                                                                Run
 ======================  ===================================================================  ====================
-static IR drop, VDD     2.58% (18.1 mV, at a receive register file) against the 3% limit     make_signoff_234d5bd
-static IR drop, VSS     2.16% (15.1 mV, at a transmit register file)                         make_signoff_234d5bd
-power at full load      136.34 mW at TT in functional mode (macros 91.0 mW, clock 19.7 mW)   make_signoff_234d5bd
-idle against full load  10.106 mW against 112.562 mW, 9.0%                                   make_signoff_234d5bd
+static IR drop, VDD     2.58% (18.1 mV, at a receive register file) against the 3% limit     make_signoff_026a4ba
+static IR drop, VSS     2.16% (15.1 mV, at a transmit register file)                         make_signoff_026a4ba
+power at full load      136.32 mW at TT in functional mode (macros 91.0 mW, clock 19.7 mW)   make_signoff_026a4ba
+idle against full load  10.089 mW against 112.565 mW, 9.0%                                   make_signoff_026a4ba
 ======================  ===================================================================  ====================
 
 - The IR drop is static, with ideal supplies at the M9 pins, at the workload's power.
 - The full-load figure takes its activity from the sign-off workload test (seed 1, 4,236.5 ns at the signed-off periods), simulated without cell delays, so glitch power is left out.
-- The idle figure comes from the same workload run: its full-load and idle windows give every register's activity, which the typical corner turns into power on the final database. It was measured on the final database of run make_signoff_234d5bd.
+- The idle figure comes from the same workload run: its full-load and idle windows give every register's activity, which the typical corner turns into power on the final database. It was measured on the final database of run make_signoff_026a4ba.
 
 Estimates and what was not run
 ------------------------------
@@ -254,6 +254,5 @@ Estimates and what was not run
 - The SRAMs and register files (fakeram7_256x256, fakeram7_128x64, fakeregfile_64x64) have typical views only. Their delays carry 10% each way in every mode and corner, and their power is only what their Liberty and the per-macro figures in the sign-off limits state, so the power and IR figures are estimates.
 - One RC corner serves SS, TT and FF.
 - The Liberty models read the ports' timing better than the netlist does (see above), and the cause is not known.
-- The sign-off group ``clocks`` is open: 10 register clock pins exceed 60 ps of slew at TT, the worst at 78.3 ps (run make_signoff_234d5bd).
-- The trunk item is open: core insertion 398.5 ps and skew 110.0 ps at SS against 350 and 80, and the tx_axis port registers up to 34.0 ps from the core mean at SS against 25 (run make_signoff_234d5bd).
-- Not run: any placement, routing or DRC of a top against the abstract; the views trial on the fixed outline; dynamic IR drop, electromigration and crosstalk; a scan capture mode with scan_en changing, which the constraints do not define.
+- The trunk item is open: core insertion 398.7 ps and skew 109.0 ps at SS against 350 and 80, and the tx_axis port registers up to 28.6 ps from the core mean at SS against 25 (35.6 ps at FF) (run make_signoff_026a4ba). Every sign-off group passes, ``clocks`` among them (run make_signoff_026a4ba: 0 register clock pins over 60 ps at TT, the worst 44.8 ps).
+- Not run: any placement, routing or DRC of a top against the abstract; dynamic IR drop, electromigration and crosstalk; a scan capture mode with scan_en changing, which the constraints do not define.
