@@ -213,3 +213,8 @@ The full passes found these cases in the layout flow. Each fix is in the flow an
      - serious
      - SLVT gates sized to their registers and an SLVT root mux.
      - the trunk report; run ``make_signoff_234d5bd``
+   * - L6
+     - The tree builder left two leaf buffers 45 to 60 um from all their registers; upsized to BUFx16f, they still gave 78.3 and 60.3 ps of clock slew at TT after route, and sign-off's ``clocks`` stayed open.
+     - serious
+     - The ECO moves a leaf whose every sink lies over 25 um away to their centroid; a copy for far sinks alone was tried and broke hold (run ``eco_leaf_split``).
+     - signoff ``clocks``; run ``make_signoff_026a4ba``
