@@ -46,3 +46,4 @@ eco_leaf_split,2026-12-26,e576015,eco,32.9,,0,-54.9,,,,,ECO on the routed databa
 make_signoff_026a4ba,2026-12-26,026a4ba,final,16.5,,0,2.2,1,0,14518,97971,clean checkout make groute and make route at e576015 then make signoff from the ECO at 9f3a32b and the sign-off and own checks at 026a4ba (pending row only): SIGNOFF PASS 28 passed; clock pins over 60 ps at TT 0 (worst 44.8 ps) after 2 far leaves moved in the ECO; trunk SS core 398.7 ps skew 109.0 ps (TT 328.6 FF 292.7) fab 287.2 ps 74.4 ps; core port registers 28.6 ps; hold buffers 11942; IR 2.58%; power 136.32 mW; idle 9.0%; SLVT 6.96%; scan 22899 bits 0 mismatches
 release_1.0,2026-12-26,026a4ba,release,16.5,,0,2.2,1,0,14518,97971,signoff run --release at 026a4ba after make_signoff_026a4ba: SIGNOFF PASS 29 passed (record compared 17 figures); trunk open as an own item; .ci/run passed on a clean clone with an empty HOME
 views_trial_026a4ba,2026-12-26,026a4ba,views,,,,,,,,,make views-trial on the views of make_signoff_026a4ba (fixed outline): 2622 of 2736 ports timed in both views; model optimistic up to 44.7 ps setup and 75.5 ps hold at the data ports and 220 to 334 ps at the reset pins; worst netlist port hold +0.3 ps (shift FF tx_axis_tdata[251])
+cts_far_leaves,2026-12-26,026a4ba,cts,,,,,,,,,far clock buffers moved or copied on the tree-stage database of make_signoff_026a4ba (estimate): core skew 72.8 to 122.5 ps with every buffer and to 91.7 ps with leaves only; routed skew grows at its early end where the ECO upsizes far merge leaves (305.5 to 290.6 ps); not taken
