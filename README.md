@@ -41,7 +41,7 @@ From run `make_signoff_026a4ba` unless another run is named; every run is record
 
 ## Open items
 
-- Clock trunk (own check `trunk`, pending): core insertion 398.7 ps at SS against 350 (met at TT and FF), core skew 109.0 ps at SS against 80, core port registers 28.6 ps from their mean against 25; the fab domain meets every bound. Best of twelve attempts. The limits: about 94 ps to the branch drivers, up to 113 um of wire to each register-tree root, and four tree levels that zig-zag across the die (the latest sink, an always-on synchronizer, is traced in `runs/clock_trace_make_signoff_234d5bd.txt`), and at the early end the ECO's sizing of far leaves after the tree stage has padded them (run `cts_far_leaves`); see `doc/plan.rst`, Clocking.
+- Clock trunk (own check `trunk`, pending): core insertion 398.7 ps at SS against 350 (met at TT and FF), core skew 109.0 ps at SS against 80, core port registers 28.6 ps from their mean against 25; the fab domain meets every bound. Best of twelve attempts; after the release, an ECO trial that pads early leaves on the routed extraction took core skew to 85.4 ps at SS (77.1 TT, 79.1 FF) and the core port registers to 24.3 ps at SS, with insertion unchanged (run `eco_leaf_pads`, not signed off). The limits: about 94 ps to the branch drivers, up to 113 um of wire to each register-tree root, and four tree levels that zig-zag across the die (the latest sink, an always-on synchronizer, is traced in `runs/clock_trace_make_signoff_234d5bd.txt`), and at the early end the ECO's sizing of far leaves after the tree stage has padded them (run `cts_far_leaves`); see `doc/plan.rst`, Clocking.
 - The gate trees' leaf buffers drive the 5.9 fF clock inputs of ICGx6p67DC and ICGx8DC gates, whose clock pins read up to 130 ps at TT in run `make_signoff_234d5bd`; sign-off counts register and SRAM clock pins only.
 - Hold buffers at ports (4,914) sit mostly on inputs whose minimum delay is 0 ps from the domain's mean arrival, so a port register clocked after the mean needs the difference as data delay; the functional class (2,835) was not traced path by path.
 - The Liberty model reads setup at the data ports up to 44.7 ps and hold up to 75.5 ps better than the netlist with its SPEF, and the reset pins 220 to 334 ps better (run `views_trial_026a4ba`, on the release's views), so port hold and resets are to be signed off on the netlist; its worst port hold there is +0.3 ps (`doc/integration.rst`).
