@@ -137,7 +137,7 @@ wire to the register                 1.2 ps                0.2 ps               
 latest register                      443.9 ps              386.7 ps              325 ps
 ===================================  ====================  ====================  ==========
 
-Routed in run ``make_signoff_026a4ba``, the latest core register arrives at 398.7 ps at SS (328.6 ps at TT, 292.7 ps at FF) and the earliest at 289.7 ps (398.5 and 288.6 ps in run ``make_signoff_234d5bd``). The latest is an always-on synchronizer whose clock passes the always-on register tree's root at (201, 92) um 147 ps after the edge and then four levels that zig-zag across the die to (90, 32) um (runs/clock_trace_make_signoff_234d5bd.txt). The budget leaves 25 ps for the routed wire. Its tightest line is the distance: a branch driver at the hub, at the north centre, reaches sinks up to about 310 um away (Manhattan) at the south corners, and a repeated clock wire costs about 60 ps per 100 um at SS with the buffer included (the branch driver to the first tree buffer of the merge branch, 122 um in 72 ps, on the tree of make_signoff_100c90c). The largest single miss at the tree stage is a leaf buffer hung 90 um from its driver (50 ps of wire), which the tree builder leaves where its third level fans out to up to 17 leaves over the whole region.
+Routed in run ``make_signoff_026a4ba``, the latest core register arrives at 398.7 ps at SS (328.6 ps at TT, 292.7 ps at FF) and the earliest at 289.7 ps (398.5 and 288.6 ps in run ``make_signoff_234d5bd``). The latest is an always-on synchronizer whose clock passes the always-on register tree's root at (201, 92) um 147 ps after the edge and then four levels that zig-zag across the die to (90, 32) um (runs/clock_trace_make_signoff_234d5bd.txt). The early end moves after the tree stage: the ECO sizes far leaves that the tree stage had padded, and they come about 15 ps earlier (run ``cts_far_leaves``). Padding the early leaves again in the ECO, on the routed extraction, took core skew to 85.4 ps at SS, 77.1 ps at TT and 79.1 ps at FF in a trial after release 1.0 (run ``eco_leaf_pads``); it is not in the flow yet. The budget leaves 25 ps for the routed wire. Its tightest line is the distance: a branch driver at the hub, at the north centre, reaches sinks up to about 310 um away (Manhattan) at the south corners, and a repeated clock wire costs about 60 ps per 100 um at SS with the buffer included (the branch driver to the first tree buffer of the merge branch, 122 um in 72 ps, on the tree of make_signoff_100c90c). The largest single miss at the tree stage is a leaf buffer hung 90 um from its driver (50 ps of wire), which the tree builder leaves where its third level fans out to up to 17 leaves over the whole region.
 
 Skew is balanced in three steps at the tree stage. The tree builder splits each branch into a tree of ungated registers and one of fine-grained gates, whose registers end one gate lower; buffers ahead of the register tree's root bring its mean to the gated mean. Buffers between a hub gate and its branch driver bring each branch's mean to the latest branch's. Leaf drivers whose registers arrive more than 12 ps before the domain mean get a pad, and those more than 25 ps after it move to an earlier net of their branch within 60 um. Before the pads the gated mean lies 32 to 89 ps above the register tree's in the core branches with SLVT gates (make_signoff_100c90c), against 40 to 68 ps with RVT gates (make_signoff_f216b99), since the register trees got faster too. Those pads are insertion that every ungated register carries, and a gate tree no deeper than the register tree would save it.
 
