@@ -3,8 +3,8 @@ Release 1.0
 
 Release 1.0 of erquy_dpe is commit 026a4ba, the commit on which run make_signoff_026a4ba ran its sign-off and own
 checks from a clean checkout (runs/make_signoff_026a4ba.rst gives the commits at which its earlier stages ran, and why
-their results are those of 026a4ba). The tag ``release-1.0`` names it in the repository that this file was committed
-in.
+their results are those of 026a4ba). The commit hash is the reference; a tag, ``release-1.0``, was also set on it in
+the working repository.
 
 Release bars: ``signoff run signoff/erquy_dpe.toml --release -j 8 --out build/signoff_release/erquy_dpe`` in the same
 checkout and build folder, after ``make signoff`` (09:00 to 09:31), with runs/signoff.csv as that run's ``--record``

@@ -37,7 +37,7 @@ From run `make_signoff_026a4ba` unless another run is named; every run is record
 
 **Signed off: SIGNOFF PASS.** Run `make_signoff_026a4ba` gave SIGNOFF PASS with 28 groups in func and shift at SS, TT and FF. It ran from a clean checkout: synthesis to the detailed route at commit e576015, the ECO and the stages after it at 9f3a32b, and the views, the whole `signoff run` and the own checks at 026a4ba. Between these commits no flow input changed but flow/eco.tcl, which the ECO read in its final form (`runs/make_signoff_026a4ba.rst`). `signoff run --release` at the same commit also gave SIGNOFF PASS, with 29 groups. The own trunk check stays open: the clock trunk misses its core insertion, skew and port-register bounds. RTL frozen at commit 8f33cb5; the outline is fixed at 335.988 x 169.02 um.
 
-**Release 1.0 is commit 026a4ba** (tag `release-1.0`), from run `make_signoff_026a4ba`; `runs/release_1.0.rst` records its release run and CI.
+**Release 1.0 is commit 026a4ba**, from run `make_signoff_026a4ba`; `runs/release_1.0.rst` records its release run and CI.
 
 ## Open items
 
