@@ -6,10 +6,12 @@ CHECK_X_RTL ?= rtl
 CHECK_SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
 CHECK_POWER_DB ?= $(FLOW_DIR)/6_final.odb
 CHECK_POWER_SPEF ?= $(VIEWS_DIR)/erquy_dpe.spef
+CHECK_SLEWS_DB ?= $(FLOW_DIR)/6_final.odb
+CHECK_SLEWS_SPEF ?= $(VIEWS_DIR)/erquy_dpe.spef
 CHECK_MODELS = $(sort $(wildcard tb/models/*.sv))
 CHECK_X_SOURCES = $(sort $(wildcard $(CHECK_X_RTL)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(CHECK_X_RTL)/*.sv)))
 
-.PHONY: check-own check-cells check-x check-scan check-power
+.PHONY: check-own check-cells check-x check-scan check-power check-slews
 
 # Every check runs even when one before it fails.
 check-own:
@@ -71,3 +73,28 @@ check-power: $(CHECK_POWER_BINARY)
 	FLOW_DIR=$(FLOW_DIR) POWER_DB=$(CHECK_POWER_DB) POWER_SPEF=$(CHECK_POWER_SPEF) \
 		POWER_ACTIVITY=$(CHECK_POWER_DIR)/ POWER_FIGURES=$(CHECK_DIR)/power.figures \
 		openroad -no_init -no_splash -threads 1 -exit -log $(CHECK_POWER_DIR)/power.log checks/idle_power.tcl
+
+# CLOCK-TREE SLEWS
+# One session for each corner and mode on the routed database with its extracted parasitics. A session that ends
+# without its verdict line fails too.
+CHECK_SLEWS_CORNERS = slow typical fast
+CHECK_SLEWS_MODES = func shift
+
+check-slews:
+	mkdir -p $(CHECK_DIR)/slews
+	rm -f $(CHECK_DIR)/slews_*.figures
+	@failed=0; \
+	for corner in $(CHECK_SLEWS_CORNERS); do \
+		for mode in $(CHECK_SLEWS_MODES); do \
+			run=$(CHECK_DIR)/slews/$${corner}_$$mode; \
+			SLEWS_DB=$(CHECK_SLEWS_DB) SLEWS_SPEF=$(CHECK_SLEWS_SPEF) SLEWS_CORNER=$$corner SLEWS_MODE=$$mode \
+			SLEWS_TABLE=$$run.pins SLEWS_FIGURES=$(CHECK_DIR)/slews_$${corner}_$$mode.figures FLOW_DIR=$(FLOW_DIR) \
+			openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/clock_slews.tcl > $$run.log 2>&1 || failed=1; \
+			grep -E '^(kind|SLEWS)' $$run.log; \
+			grep -q '^SLEWS PASS' $$run.log || failed=1; \
+			grep -qE '^SLEWS (PASS|FAIL)' $$run.log || { tail -n 5 $$run.log; echo "SLEWS FAIL $$corner $$mode: no verdict (see $$run.log)"; }; \
+		done; \
+	done; \
+	[ $$failed -eq 0 ] && echo "SLEWS PASS: every clock-tree pin within its limit in $(words $(CHECK_SLEWS_CORNERS)) corners and $(words $(CHECK_SLEWS_MODES)) modes" \
+		|| echo "SLEWS FAIL: clock-tree slews over their limit or unread, logs in $(CHECK_DIR)/slews"; \
+	exit $$failed

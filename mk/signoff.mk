@@ -6,7 +6,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/erquy_dpe
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which the check 'record' compares later runs with.
 SIGNOFF_FLAGS ?=
 TRUNK_CORNERS = slow typical fast
-OWN_CHECKS = trunk power cells xcheck scan
+OWN_CHECKS = trunk power cells xcheck scan slews
 
 .PHONY: signoff signoff-command trunk-report clock-trace own-checks
 
