@@ -18,9 +18,10 @@ source [file join [file dirname [info script]] held_enables.tcl]
 read_spef $::env(SLEWS_SPEF)
 
 # LIMITS
-# Typical and fast are the requirement's 60 ps. Slow is 60 ps times 1.46, the 99th percentile of the slow-to-typical
-# ratio over the clock-tree pins of the routed release 1.0 (run clock_slews_release_1.0); the ratios above it belong
-# to small slews, such as dummy loads at 14 ps, and pins near the limit read 1.12 in the median.
+# Typical and fast are the requirement's 60 ps. Fast stays there, since the slowest pins read up to 4% more at fast
+# than at typical. Slow is 60 ps times 1.46, the 99th percentile of the slow-to-typical ratio over the 22,252
+# clock-tree pins of the routed release 1.0 in both modes (run clock_slews_release_1.0). Pins over 60 ps at typical
+# read 1.05 times that at slow in the median, so typical binds.
 set limits {slow 87.6 typical 60.0 fast 60.0}
 set limit [dict get $limits $corner]
 set list_from [expr {[info exists ::env(SLEWS_LIST)] ? $::env(SLEWS_LIST) : $limit}]
