@@ -48,3 +48,4 @@ release_1.0,2026-12-26,026a4ba,release,16.5,,0,2.2,1,0,14518,97971,signoff run -
 views_trial_026a4ba,2026-12-26,026a4ba,views,,,,,,,,,make views-trial on the views of make_signoff_026a4ba (fixed outline): 2622 of 2736 ports timed in both views; model optimistic up to 44.7 ps setup and 75.5 ps hold at the data ports and 220 to 334 ps at the reset pins; worst netlist port hold +0.3 ps (shift FF tx_axis_tdata[251])
 cts_far_leaves,2026-12-26,026a4ba,cts,,,,,,,,,far clock buffers moved or copied on the tree-stage database of make_signoff_026a4ba (estimate): core skew 72.8 to 122.5 ps with every buffer and to 91.7 ps with leaves only; routed skew grows at its early end where the ECO upsizes far merge leaves (305.5 to 290.6 ps); not taken
 eco_leaf_pads,2026-12-26,026a4ba,eco,31.7,,0,-2.8,,,,,ECO on the routed database of make_signoff_026a4ba with 385 pads ahead of leaves whose earliest sink is over 75 ps below the domain latest: core skew SS/TT/FF 109.0/99.0/93.5 to 85.4/77.1/79.1 ps; core insertion 398.3 ps unchanged; core port registers 24.3 ps at SS; ECO hold buffers 1206 to 964; hold -2.8 ps before the swap stage; not taken in release 1.0
+clock_slews_release_1.0,2026-12-26,3c109a0,final,,,,,,,,,make check-slews on the routed database and extraction of make_signoff_026a4ba (release 1.0): SLEWS FAIL at every corner and mode; clock-tree pins over 60 ps at TT 293 in shift and 292 in func (248 buffer inputs 44 gate clock pins and the fab root mux scan_clk input) worst 174.0 ps at clock_macro_leaf_13/A; SS 156 over 87.6 ps; FF 278 over 60 ps; register and SRAM clock pins within (44.8 and 27.2 ps at TT); SS limit 60 ps times 1.46 (99th percentile of SS/TT over 22252 pins)
