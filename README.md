@@ -61,7 +61,7 @@ It runs the reference model's tests, `signoff run signoff/erquy_dpe.toml --only 
 
     make signoff SIGNOFF_FLAGS=--record
 
-builds everything from the checkout (synthesis to the routed database, the ECO, GDS and the hand-off views in `build/views`), runs `signoff run signoff/erquy_dpe.toml` whole and then the project's own checks: the trunk report at SS, TT and FF (`make trunk-report`), idle power (`make check-power`), SLVT share and utilization (`make check-cells`), the four-state reset check (`make check-x`) and the scan shift simulation through every chain (`make check-scan`). An own check that misses its target is open while `signoff/pending` lists its key. `make views-trial`, `make ring-pin-table`, `make hold-classes`, `make picture` and `make clock-trace TRACE_PINS=...` read the final database for the integration trial, the ring pin table, the hold buffers by class, the layout picture and the clock path of named registers.
+builds everything from the checkout (synthesis to the routed database, the ECO, GDS and the hand-off views in `build/views`), runs `signoff run signoff/erquy_dpe.toml` whole and then the project's own checks: the trunk report at SS, TT and FF (`make trunk-report`), idle power (`make check-power`), SLVT share and utilization (`make check-cells`), the four-state reset check (`make check-x`), the scan shift simulation through every chain (`make check-scan`) and the slew of every clock-tree pin at SS, TT and FF in func and shift (`make check-slews`). An own check that misses its target is open while `signoff/pending` lists its key. `make views-trial`, `make ring-pin-table`, `make hold-classes`, `make picture` and `make clock-trace TRACE_PINS=...` read the final database for the integration trial, the ring pin table, the hold buffers by class, the layout picture and the clock path of named registers.
 
 Required tools, all installed on the build machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and rumur for `make model`. `build/` may be a link to a cache folder; every result is rebuilt from committed files.
 
