@@ -219,11 +219,12 @@ if {$mode eq "func"} {
 set_false_path -hold -from $reset_registers
 
 # PORT SLACK
-# A port's slack is that of its register in the top, which every path through the port passes.
+# A port's slack is that of its register in the top, which every path through the port passes. An input also gives
+# the slew of the launching register's edge, which the model's check arcs must cover.
 report_worst_slack -max
 report_worst_slack -min
 set results [open $trial_dir/${mode}_${view_corner}_$model.csv w]
-puts $results "port,direction,domain,setup_ps,hold_ps"
+puts $results "port,direction,domain,setup_ps,hold_ps,slew_ps"
 set timed 0
 dict for {port register} $registers {
   lassign $register domain pin_name
@@ -236,7 +237,8 @@ dict for {port register} $registers {
   if {[lindex $slacks 0] ne "" || [lindex $slacks 1] ne ""} {
     incr timed
   }
-  puts $results [join [list $port [dict get $ports $port] $domain {*}$slacks] ,]
+  set slew [expr {[dict get $ports $port] eq "input" ? [format %.2f [get_property $pin slew_max]] : ""}]
+  puts $results [join [list $port [dict get $ports $port] $domain {*}$slacks $slew] ,]
 }
 close $results
 puts "TRIAL $mode $view_corner $model: $timed of [dict size $registers] ports timed"

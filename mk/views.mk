@@ -91,5 +91,5 @@ views-trial: $(addprefix $(VIEWS_DIR)/erquy_dpe,.lef .v .spef) $(VIEW_LIBERTY)
 			> $(TRIAL_DIR)/$$run.log 2>&1 || { echo "TRIAL FAIL: $$run, see $(TRIAL_DIR)/$$run.log"; failed=1; }; \
 		grep -E '^(TRIAL|top clock)' $(TRIAL_DIR)/$$run.log; \
 	done; done; done; \
-	python3 flow/integration_compare.py $(TRIAL_DIR) || failed=1; \
+	python3 flow/integration_compare.py $(TRIAL_DIR) $(VIEWS_DIR) || failed=1; \
 	exit $$failed
