@@ -20,7 +20,7 @@ $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.stamp FORCE
 	$(call flow_stamp,flow/gds.py,$<)
 
 $(VIEWS_DIR)/views.stamp: $(FLOW_DIR)/final.stamp FORCE
-	$(call flow_stamp,flow/parasitics.tcl flow/abstract.tcl flow/mode_sdc.tcl flow/sdc_reasons.tcl flow/timing_model.tcl flow/held_enables.tcl $(VIEW_MODES:%=constraints/%.sdc),$<)
+	$(call flow_stamp,flow/parasitics.tcl flow/abstract.tcl flow/mode_sdc.tcl flow/sdc_reasons.tcl flow/timing_model.tcl flow/timing_model_arcs.py flow/held_enables.tcl $(VIEW_MODES:%=constraints/%.sdc),$<)
 
 # FINAL
 # The DEF, both netlists and the SDC are written ahead of the database.
@@ -43,9 +43,13 @@ $(VIEWS_DIR)/erquy_dpe.lef: $(VIEWS_DIR)/views.stamp | $(FLOW_DIR)/6_final.odb
 $(VIEWS_DIR)/erquy_dpe_%.sdc: $(VIEWS_DIR)/views.stamp $(VIEWS_DIR)/erquy_dpe.spef
 	VIEW_MODE=$* $(VIEW_OPENROAD) -log $(VIEWS_DIR)/$*_sdc.log flow/mode_sdc.tcl
 
-# Each Liberty file is named by mode and corner, as in erquy_dpe_func_ss.lib.
+# Each Liberty file is named by mode and corner, as in erquy_dpe_func_ss.lib. The model builder's arcs are moved onto
+# the port figures that the same session times with the block's derates.
 $(VIEWS_DIR)/erquy_dpe_%.lib: $(VIEWS_DIR)/views.stamp $(VIEWS_DIR)/erquy_dpe.spef
 	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) $(VIEW_OPENROAD) -log $(VIEWS_DIR)/$*.log flow/timing_model.tcl
+	python3 flow/timing_model_arcs.py $(VIEWS_DIR)/erquy_dpe_$*.model.lib $(VIEWS_DIR)/erquy_dpe_$*.ports.csv $@.partial \
+		| tee $(VIEWS_DIR)/$*_arcs.log; exit $${PIPESTATUS[0]}
+	mv $@.partial $@
 
 $(VIEWS_DIR)/erquy_dpe.gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(@D)
