@@ -114,11 +114,13 @@ def main(trial_dir, views_dir):
         failed = True
     over = sum(row["over_limit"] for row in rows)
     if over:
-        print(f"TRIAL FAIL: the model reads {over} port checks more than {LIMIT_PS:g} ps better than the netlist")
+        print(f"TRIAL FAIL: the model reads {over} port checks, counted over every mode and corner, more than "
+              f"{LIMIT_PS:g} ps better than the netlist")
         failed = True
     slow = sum(row["slow_inputs"] for row in rows if row["check"] == "setup")
     if slow:
-        print(f"TRIAL FAIL: {slow} inputs see a slower edge than the model states as their max_transition")
+        print(f"TRIAL FAIL: {slow} input edges, counted over every mode and corner, are slower than the model states "
+              "as their max_transition")
         failed = True
     if failed:
         return 1
