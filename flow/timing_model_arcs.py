@@ -44,7 +44,8 @@ def shift_tables(lines, edges_shift):
         found = re.match(r'(\s*)values\("([^"]*)"\);', line)
         if found and table in EDGES:
             values = numbers(found.group(2))
-            moved = [value + edges_shift(EDGES[table], index, values) for value in values]
+            shift = edges_shift(EDGES[table], index, values)
+            moved = [value + shift for value in values]
             line = f'{found.group(1)}values("{",".join(f"{value:.5f}" for value in moved)}");\n'
         shifted.append(line)
     return shifted
