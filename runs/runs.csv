@@ -49,3 +49,5 @@ views_trial_026a4ba,2026-12-26,026a4ba,views,,,,,,,,,make views-trial on the vie
 cts_far_leaves,2026-12-26,026a4ba,cts,,,,,,,,,far clock buffers moved or copied on the tree-stage database of make_signoff_026a4ba (estimate): core skew 72.8 to 122.5 ps with every buffer and to 91.7 ps with leaves only; routed skew grows at its early end where the ECO upsizes far merge leaves (305.5 to 290.6 ps); not taken
 eco_leaf_pads,2026-12-26,026a4ba,eco,31.7,,0,-2.8,,,,,ECO on the routed database of make_signoff_026a4ba with 385 pads ahead of leaves whose earliest sink is over 75 ps below the domain latest: core skew SS/TT/FF 109.0/99.0/93.5 to 85.4/77.1/79.1 ps; core insertion 398.3 ps unchanged; core port registers 24.3 ps at SS; ECO hold buffers 1206 to 964; hold -2.8 ps before the swap stage; not taken in release 1.0
 clock_slews_release_1.0,2026-12-26,3c109a0,final,,,,,,,,,make check-slews on the routed database and extraction of make_signoff_026a4ba (release 1.0): SLEWS FAIL at every corner and mode; clock-tree pins over 60 ps at TT 293 in shift and 292 in func (248 buffer inputs 44 gate clock pins and the fab root mux scan_clk input) worst 174.0 ps at clock_macro_leaf_13/A; SS 156 over 87.6 ps; FF 278 over 60 ps; register and SRAM clock pins within (44.8 and 27.2 ps at TT); SS limit 60 ps times 1.46 (99th percentile of SS/TT over 22252 pins)
+views_trial_026a4ba_check,2026-12-26,0d592c2,views,,,,,,,,,make views-trial with the new check on copies of the release 1.0 views of make_signoff_026a4ba: TRIAL FAIL (make exit 2); model optimistic up to 44.7 ps setup and 75.5 ps hold at data ports and 220.1 to 333.6 ps at reset pins as in views_trial_026a4ba; 31153 port checks over 5 ps; no max_transition stated
+views_trial_model_fix,2026-12-26,0d592c2,views,,,,,,,,,make views (Liberty rebuilt at d95786d with derated port figures; early clock-to-output arcs; reset arcs without latency; input setup at 60/40/30 ps slew at SS/TT/FF) then make views-trial on the final database of make_signoff_026a4ba: TRIAL PASS; worst optimism 2.2 ps hold at m_axi_wdata[92] (SS); setup pessimistic at every data port (-0.5 ps at worst) and at the reset pins (-5.6 to -8.0 ps)
