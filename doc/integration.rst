@@ -5,7 +5,7 @@ Erquy-DPE is one hard block, ``erquy_dpe``, placed between the two ends of the c
 
 Figures name the run that made them. Run ``make_signoff_026a4ba`` is the last whole sign-off run, and its sign-off commit 026a4ba is release 1.0. Its final database is the one that the views, the trunk report and the ring pin table below were read from. Its sign-off passed: SIGNOFF PASS with 28 groups, and 29 with ``--release``. The worst setup slack is +16.5 ps (func, SS) and the worst hold slack +2.2 ps (func and shift, FF). The previous whole run on the fixed outline, ``make_signoff_234d5bd``, had the same floorplan, pins and detailed route before its ECO; its abstract is the same as this run's.
 
-Older figures come from run ``make_signoff_f216b99``, the whole sign-off run on the earlier outline of 323.406 x 162.81 um, and from run ``eco_enable_routed``, an ECO trial on its routed database with the same outline and pins. The views trial read the views of run eco_enable_routed into a small top (run ``views_trial``) and read those of run make_signoff_026a4ba again on the fixed outline (run ``views_trial_026a4ba``).
+Older figures come from run ``make_signoff_f216b99``, the whole sign-off run on the earlier outline of 323.406 x 162.81 um, and from run ``eco_enable_routed``, an ECO trial on its routed database with the same outline and pins. The views trial read the views of run eco_enable_routed into a small top (run ``views_trial``) and read those of run make_signoff_026a4ba again on the fixed outline (run ``views_trial_026a4ba``). Run ``views_trial_model_fix`` rebuilt the Liberty models of that database with the causes of their optimism fixed and read them into the same top, and run ``views_trial_026a4ba_check`` timed the release's models by the same check.
 
 Placement
 ---------
@@ -178,7 +178,9 @@ erquy_dpe.lef, erquy_dpe.gds         the abstract and the layout
 ===================================  ========================================================================
 
 - The kit's extraction rules hold one RC corner, so there is one SPEF. The slow and fast corners differ in their cells only.
-- The Liberty models are written without the block's input drivers, since the top counts its own, and with the block's derates. A top that derates every cell must leave the model's instance out.
+- The Liberty models are written without the block's input drivers, since the top counts its own. Their arcs carry the block's derates, and a top that derates every cell must leave the model's instance out.
+- Each output has two arcs from its clock, the late clock-to-output arrival and the early one. The early arc has a ``when`` on the clock pin, so that OpenSTA keeps both.
+- Each data input and reset pin states a max_transition of 60 ps at SS, 40 at TT and 30 at FF. Its setup arc holds for an edge up to that slew, and a top that drives it slower must time the port on the netlist.
 - 114 ports have no arc in either mode: 70 outputs that tie cells drive through a buffer, and 44 unused inputs with no net (csr_hwdata 31:2, csr_haddr 1:0, csr_htrans 0, rx_axis_tuser 31:21). scan_mode and scan_en are constants in both modes and have none either (runs views_trial and views_trial_026a4ba).
 
 Exceptions
@@ -215,20 +217,35 @@ Each reset pin is referred to its own clock (to scan_clk in shift) with an input
 Model against netlist
 ~~~~~~~~~~~~~~~~~~~~~
 
-In run views_trial_026a4ba, on the views of run make_signoff_026a4ba, a top registered every port of the block on its domain's clock, arriving at the block's mean, and timed the ports once from the Liberty model and once from the netlist with its SPEF. The model is optimistic:
+A small top registers every port of the block on its domain's clock, arriving at the block's mean, and times the ports once from the Liberty model and once from the netlist with its SPEF. ``make views-trial`` fails where the model reads any data port or reset pin more than 5 ps better than the netlist, or where a top register's edge at an input is slower than the model's max_transition.
 
-======  ======  =====================  =====================  ====================
-Mode    Corner  Setup, data ports      Hold, data ports       Reset pins
-======  ======  =====================  =====================  ====================
-func    SS      up to 43.8 ps better   up to 75.2 ps better   317.3 ps better
-func    TT      up to 31.1 ps better   up to 57.8 ps better   253.6 ps better
-func    FF      up to 22.7 ps better   up to 49.2 ps better   220.1 ps better
-shift   SS      up to 44.7 ps better   up to 75.5 ps better   333.6 ps better
-shift   TT      up to 31.7 ps better   up to 58.0 ps better   265.9 ps better
-shift   FF      up to 23.2 ps better   up to 49.2 ps better   230.4 ps better
-======  ======  =====================  =====================  ====================
+The models that ``make views`` wrote for release 1.0 were optimistic, and the check fails on them (run views_trial_026a4ba_check, the same figures as run views_trial_026a4ba). We traced five causes in the model builder, write_timing_model:
 
-The hold differences sit on the outputs, the setup differences on the inputs, as they did on the earlier outline (run views_trial, up to 54.1 ps and 75.3 ps). The reset pins differ by construction: the model turns each reset's bound into a setup arc that credits the block's clock insertion, and a top bound that ignores clock latency then counts that credit. We have not traced the data ports' differences. Until we have, the top signs off hold at the block's ports, and the reset pins, on the netlist with its SPEF, and uses the models for planning with these margins. The worst port slack from the netlist was +465.5 ps setup in func at SS (tx_axis_tready) and +0.3 ps hold in shift at FF (tx_axis_tdata[251], +0.6 ps in func), where the top's capture register stands at the block's mean arrival.
+- It sets the SDC's derates aside while it times the block, so its arcs carried neither the 5% OCV nor the memories' 10%. Models written with the SDC's derates, with none, and with 0.5 early and 2.0 late are identical.
+- A clock-to-output arc holds only the late arrival, which a top's hold check reads as the early one.
+- It times every input from an ideal edge, and a check arc is one number, which cannot follow the slew at the pin.
+- It takes the capture clock's latency off a reset pin's arc, though the block's bound on that pin ignores latency.
+- Its clock-to-output tables count the top's load in place of the block's own wire to the pin.
+
+The fix is in the Liberty rule of ``make views``. Each port is timed in the model's session with the block's constraints, and flow/timing_model_arcs.py moves each arc onto those figures. Outputs gain the early clock-to-output arc, and a reset pin's arc becomes its data delay and the synchronizer's setup time. Clock reconvergence does not enter, since the trial reads 0.00 ps of it on every port path in both views.
+
+The input slew is the one part that write_timing_model cannot express, so it takes a guard band from the trial. The top's x1 launch registers gave edges of up to 56.1 ps at SS, 35.7 at TT and 25.1 at FF at the block's inputs (rx_axis_tdata[201], run views_trial_model_fix). We time the setup side of every data input and reset pin at these edges rounded up to the next 5 ps, that is 60, 40 and 30 ps, and state them as max_transition. Hold keeps the ideal edge, which gives the shortest data path. The guard band costs up to 11.1 ps of setup at an input at SS, and 8.0 ps at the reset pins.
+
+Worst optimism at any port, the model's slack less the netlist's, in ps. A negative figure means the model is pessimistic at every port (runs views_trial_026a4ba_check and views_trial_model_fix):
+
+======  ======  ===============  ===============  ===============
+Mode    Corner  Setup, data      Hold, data       Reset pins
+                before / after   before / after   before / after
+======  ======  ===============  ===============  ===============
+func    SS      +43.8 / -0.9     +75.2 / +2.2     +317.3 / -8.0
+func    TT      +31.1 / -0.7     +57.8 / +1.5     +253.6 / -7.5
+func    FF      +22.7 / -0.5     +49.2 / +1.2     +220.1 / -5.6
+shift   SS      +44.7 / -0.9     +75.5 / +2.2     +333.6 / -8.0
+shift   TT      +31.7 / -0.7     +58.0 / +1.5     +265.9 / -7.5
+shift   FF      +23.2 / -0.5     +49.2 / +1.2     +230.4 / -5.6
+======  ======  ===============  ===============  ===============
+
+The largest optimism left is 2.2 ps on hold at m_axi_wdata[92] at SS, inside the 5 ps bound. As far as this top shows, a top whose edges at the block's inputs stay within the model's max_transition reads the ports from the model within 5 ps of the netlist. The trial's top has no wires and no clock tree of its own. The worst port slack from the netlist was +465.5 ps setup in func at SS (tx_axis_tready) and +0.3 ps hold in shift at FF (tx_axis_tdata[251], +0.6 ps in func), where the top's capture register stands at the block's mean arrival (run views_trial_026a4ba).
 
 Power
 -----
@@ -253,6 +270,6 @@ Estimates and what was not run
 
 - The SRAMs and register files (fakeram7_256x256, fakeram7_128x64, fakeregfile_64x64) have typical views only. Their delays carry 10% each way in every mode and corner, and their power is only what their Liberty and the per-macro figures in the sign-off limits state, so the power and IR figures are estimates.
 - One RC corner serves SS, TT and FF.
-- The Liberty models read the ports' timing better than the netlist does (see above), and the cause is not known.
+- The Liberty models assume an ideal edge at the block's clock pins and state no limit there. Their min_clock_tree_path and max_clock_tree_path arcs are as write_timing_model writes them, without derates, and the views trial does not read them (run views_trial_model_fix).
 - The trunk item is open: core insertion 398.7 ps and skew 109.0 ps at SS against 350 and 80, and the tx_axis port registers up to 28.6 ps from the core mean at SS against 25 (35.6 ps at FF) (run make_signoff_026a4ba). Every sign-off group passes, ``clocks`` among them (run make_signoff_026a4ba: 0 register clock pins over 60 ps at TT, the worst 44.8 ps).
 - Not run: any placement, routing or DRC of a top against the abstract; dynamic IR drop, electromigration and crosstalk; a scan capture mode with scan_en changing, which the constraints do not define.

@@ -44,7 +44,7 @@ From run `make_signoff_026a4ba` unless another run is named; every run is record
 - Clock trunk (own check `trunk`, pending): core insertion 398.7 ps at SS against 350 (met at TT and FF), core skew 109.0 ps at SS against 80, core port registers 28.6 ps from their mean against 25; the fab domain meets every bound. Best of twelve attempts; after the release, an ECO trial that pads early leaves on the routed extraction took core skew to 85.4 ps at SS (77.1 TT, 79.1 FF) and the core port registers to 24.3 ps at SS, with insertion unchanged (run `eco_leaf_pads`, not signed off). The limits: about 94 ps to the branch drivers, up to 113 um of wire to each register-tree root, and four tree levels that zig-zag across the die (the latest sink, an always-on synchronizer, is traced in `runs/clock_trace_make_signoff_234d5bd.txt`), and at the early end the ECO's sizing of far leaves after the tree stage has padded them (run `cts_far_leaves`); see `doc/plan.rst`, Clocking.
 - The gate trees' leaf buffers drive the 5.9 fF clock inputs of ICGx6p67DC and ICGx8DC gates, whose clock pins read up to 130 ps at TT in run `make_signoff_234d5bd`; sign-off counts register and SRAM clock pins only.
 - Hold buffers at ports (4,914) sit mostly on inputs whose minimum delay is 0 ps from the domain's mean arrival, so a port register clocked after the mean needs the difference as data delay; the functional class (2,835) was not traced path by path.
-- The Liberty model reads setup at the data ports up to 44.7 ps and hold up to 75.5 ps better than the netlist with its SPEF, and the reset pins 220 to 334 ps better (run `views_trial_026a4ba`, on the release's views), so port hold and resets are to be signed off on the netlist; its worst port hold there is +0.3 ps (`doc/integration.rst`).
+- The Liberty models of release 1.0 read the ports up to 44.7 ps (setup), 75.5 ps (hold) and 334 ps (reset pins) better than the netlist with its SPEF, and `make views-trial` now fails on them (run `views_trial_026a4ba_check`). `make views` now writes models that stay within 5 ps of the netlist or on its pessimistic side at every data port and reset pin, 2.2 ps at worst, for input edges up to 60, 40 and 30 ps at SS, TT and FF (run `views_trial_model_fix`, on the same database). No release carries them yet. The integration notes, Timing views, give the causes and the guard band.
 - The rtl check rests 179 of 57,997 compare points on random simulation, and compares with scan_en and scan_mode at 0.
 - Two mutant survivors cannot be seen at the ports (`dpe_axi_rd` line 212, `dpe_rx_check` line 460), and two branches stay uncovered (`dpe_cdc_fifo` line 104, `dpe_reorder` line 200).
 - `tx_axis_tready` reaches the segmenter's ready logic through three gates, `csr_hsel` and `m_axi_wready` through two gates and an inverter, against the plan's rule of registered ports.
