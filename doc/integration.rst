@@ -227,7 +227,7 @@ The models that ``make views`` wrote for release 1.0 were optimistic, and the ch
 - It takes the capture clock's latency off a reset pin's arc, though the block's bound on that pin ignores latency.
 - Its clock-to-output tables count the top's load in place of the block's own wire to the pin.
 
-The fix is in the Liberty rule of ``make views``. Each port is timed in the model's session with the block's constraints, and flow/timing_model_arcs.py moves each arc onto those figures. Outputs gain the early clock-to-output arc, and a reset pin's arc becomes its data delay and the synchronizer's setup time. Clock reconvergence does not enter, since the trial reads 0.00 ps of it on every port path in both views.
+The fix is in the Liberty rule of ``make views``. Each port is timed in the model's session with the block's constraints, and flow/timing_model_arcs.py moves each arc onto those figures. Outputs gain the early clock-to-output arc, and a reset pin's arc becomes its data delay and the synchronizer's setup time. Clock reconvergence does not enter, since the top's registers take their clocks from ports of their own, and the port paths we reported read 0.00 ps of it in both views.
 
 The input slew is the one part that write_timing_model cannot express, so it takes a guard band from the trial. The top's x1 launch registers gave edges of up to 56.1 ps at SS, 35.7 at TT and 25.1 at FF at the block's inputs (rx_axis_tdata[201], run views_trial_model_fix). We time the setup side of every data input and reset pin at these edges rounded up to the next 5 ps, that is 60, 40 and 30 ps, and state them as max_transition. Hold keeps the ideal edge, which gives the shortest data path. The guard band costs up to 11.1 ps of setup at an input at SS, and 8.0 ps at the reset pins.
 

@@ -21,14 +21,17 @@ database as they were, so no flow stage ran.
 Causes
 ------
 
-We timed the block in the model builder's session, ``report_checks`` and the trial's reports, and read the model
-builder's source (OpenSTA, MakeTimingModel). Figures are from run views_trial_026a4ba at SS in func.
+We timed the block in the model builder's session, read ``report_checks`` and the trial's reports, and read the
+model builder's source (OpenSTA, MakeTimingModel). Trial figures are from run views_trial_026a4ba in func at SS, and
+the arcs' moves from the same mode and corner of run views_trial_model_fix or of the intermediate model described under
+Results.
 
 - Derates. write_timing_model sets the SDC's derating factors aside while it times the block, with the port delays
   and loads. Three models of func SS written in one session, with the SDC's derates, with none and with 0.5 early and
   2.0 late, are identical. The models therefore carry neither the 5% OCV nor the memories' 10%. The latency it takes
-  off an input's setup arc is the underated early one, and the data delay the underated late one. At SS this is 11 to
-  28 ps on the inputs' setup and hold arcs and 6 to 21 ps on the outputs' clock-to-output arcs.
+  off an input's setup arc is the underated early one, and the data delay the underated late one. The derates move
+  the inputs' hold arcs by 12.0 to 27.7 ps and, with the outputs' load below, the late clock-to-output arcs by 5.9 to
+  20.5 ps. In the intermediate model they moved the inputs' setup arcs by 11.3 to 26.8 ps.
 - Minimum and maximum arcs. A clock-to-output arc holds the late arrival only, and a top's hold check reads it as the
   early one. The early arrival lies 46 to 76 ps below it at SS, which is the whole of the outputs' hold optimism
   (45.7 to 75.2 ps).
@@ -37,11 +40,12 @@ builder's source (OpenSTA, MakeTimingModel). Figures are from run views_trial_02
   block's first buffer there took 51.0 ps behind that edge. This left the inputs' setup 7 to 19 ps optimistic once the
   derates were in.
 - Reset pins. The model builder takes the capture clock's latency off the reset's arc, though the block's bound
-  ignores latency, and a top bound that ignores latency then credits it: 196.6 to 317.9 ps at SS.
+  ignores latency, and a top bound that ignores latency then credits it. The intermediate model moved these arcs
+  by 196.6 to 317.9 ps.
 - Load at the outputs. The clock-to-output tables count the top's load in place of the block's own wire to the pin.
   This is within the 6 to 21 ps above.
-- Clock latency and reconvergence. Every port path in both views reads 0.00 ps of clock reconvergence pessimism,
-  because the top's registers take their clocks from ports of their own. The latency at the block's registers
+- Clock latency and reconvergence. The port paths we reported in both views read 0.00 ps of clock reconvergence
+  pessimism, and no port path can read more, because the top's registers take their clocks from ports of their own. The latency at the block's registers
   differed between the views only through the derates.
 
 Fix
