@@ -45,3 +45,10 @@ set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_
 # OpenSTA passes no rising edge through an ICG whose enable is a constant 1, which would leave the whole always-on
 # branch unclocked in the flow. Declaring that enable unknown restores the clock arc; sign-off times the branch unaided.
 set_logic_dc [get_pins *u_gate_on*/ENA]
+
+# LEAF GATES
+# From the clock tree on, ungated registers and SRAM clock pins hang on gates whose enable is tied high.
+set leaf_enables [get_pins -quiet clock_leaf_gate_*/ENA]
+if {[llength $leaf_enables]} {
+  set_logic_dc $leaf_enables
+}

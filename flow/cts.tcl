@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] trunk.tcl]
 read_db $flow_dir/repair.odb
 flow_read_sdc
 source $platform_dir/setRC.tcl
@@ -12,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well ahead of their registers; their clock pins
-# leave the nets now and hang on the register tree of the same branch once it is built.
+# leave the nets now, and each gets a gate of its own below.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -66,9 +67,10 @@ foreach region $core_regions {
 }
 
 # HUB DRIVER
-# One SLVT trunk buffer beside the root mux drives the hub net, so the five gates see a sharp edge.
+# One SLVT buffer beside the root mux drives the hub net, so that the gates and their copies see a sharp edge. A
+# driver for each region's gates loaded the root mux with five buffers and took the gates 17 ps later.
 lassign [$core_mux getLocation] x y
-insert_buffer -net [$hub_net getName] -buffer_cell $trunk_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+insert_buffer -net [$hub_net getName] -buffer_cell $hub_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
   -buffer_name clock_hub_driver -net_name clock_hub_input
 set hub_net [[[dict get $branch_gates [lindex $core_regions 0]] findITerm CLK] getNet]
 foreach region $core_regions {
@@ -196,6 +198,109 @@ foreach inst [$block getInsts] {
 }
 puts "fine-grained gates moved to their first group: $moved"
 puts "fine-grained gate copies: $cloned"
+# A point inside a macro, or within 3 um of one, moves to the nearest point outside.
+proc outside_macros {x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin [expr {round(3.0 * $dbu)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x_low [expr {[$box xMin] - $margin}]
+    set x_high [expr {[$box xMax] + $margin}]
+    set y_low [expr {[$box yMin] - $margin}]
+    set y_high [expr {[$box yMax] + $margin}]
+    if {$x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} continue
+    set moves [list \
+      [list [expr {$x - $x_low}] $x_low $y] \
+      [list [expr {$x_high - $x}] $x_high $y] \
+      [list [expr {$y - $y_low}] $x $y_low] \
+      [list [expr {$y_high - $y}] $x $y_high]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+# LEAF GATES
+# Registers that no fine-grained gate drives hang on gates of their own with the enable tied high, cut into groups as
+# the fine-grained gates are. Every register then sits one gate below the tree, and the tree builder sees one kind of
+# sink: with separate register trees, the gated registers came out 32 to 89 ps later and the register trees were padded
+# to match (run make_signoff_100c90c).
+set tap_heads [concat [lmap region $core_regions {dict get $branch_gates $region}] [list $fab_mux]]
+set leaf_gates 0
+foreach head $tap_heads {
+  set net [[$head findITerm [expr {$head eq $fab_mux ? "Y" : "GCLK"}]] getNet]
+  set registers {}
+  foreach iterm [sink_terms $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} continue
+    if {![$master isSequential]} {
+      error "clock net [$net getName] reaches [[$iterm getInst] getName], which is neither gate nor register"
+    }
+    lappend registers $iterm
+  }
+  set enable_net [expr {$head eq $fab_mux ? [[[dict get $branch_gates on] findITerm SE] getNet] : [[$head findITerm SE] getNet]}]
+  foreach group [split_terms $registers] {
+    incr leaf_gates
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_gate_master] clock_leaf_gate_$leaf_gates]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_gate_tie] clock_leaf_tie_$leaf_gates]
+    set tie_net [odb::dbNet_create $block clock_leaf_enable_$leaf_gates]
+    [$tie findITerm H] connect $tie_net
+    [$gate findITerm ENA] connect $tie_net
+    [$gate findITerm SE] connect $enable_net
+    [$gate findITerm CLK] connect $net
+    set gated [odb::dbNet_create $block clock_leaf_net_$leaf_gates]
+    [$gate findITerm GCLK] connect $gated
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    lassign [term_centre $group] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+  }
+}
+puts "leaf gates for ungated registers: $leaf_gates"
+
+# MACRO CLOCK GATES
+# A macro clock pin behind a fine-grained gate gets a copy of that gate beside the pin, and any other a leaf gate
+# there, so that the tree builder sees each SRAM as one more gate of its branch.
+set macro_copies 0
+foreach entry $macro_clocks {
+  lassign $entry iterm net_name
+  set source [$block findNet $net_name]
+  set head [[$source getFirstOutput] getInst]
+  incr macro_copies
+  if {[string match ICG* [[$head getMaster] getName]] && ![string match *u_gate_* [$head getName]]} {
+    set gate [odb::dbInst_create $block [$head getMaster] "[$head getName]_macro$macro_copies"]
+    foreach pin {CLK ENA SE} {
+      [$gate findITerm $pin] connect [[$head findITerm $pin] getNet]
+    }
+    set gate_net [odb::dbNet_create $block "${net_name}_macro$macro_copies"]
+    set kind "a copy of [$head getName]"
+  } else {
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_gate_master] clock_leaf_gate_macro_$macro_copies]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_gate_tie] clock_leaf_tie_macro_$macro_copies]
+    set tie_net [odb::dbNet_create $block clock_leaf_enable_macro_$macro_copies]
+    [$tie findITerm H] connect $tie_net
+    [$gate findITerm ENA] connect $tie_net
+    [$gate findITerm SE] connect [[[dict get $branch_gates on] findITerm SE] getNet]
+    [$gate findITerm CLK] connect $source
+    set gate_net [odb::dbNet_create $block clock_leaf_net_macro_$macro_copies]
+    set kind "a leaf gate"
+  }
+  [$gate findITerm GCLK] connect $gate_net
+  $iterm connect $gate_net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [outside_macros [expr {round($pin_x)}] [expr {round($pin_y)}]] x y
+  foreach inst [concat [list $gate] [expr {$kind eq "a leaf gate" ? [list $tie] : {}}]] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $kind beside it"
+}
+
 set sized 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -208,6 +313,11 @@ foreach inst [$block getInsts] {
       break
     }
   }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set new_name $macro_gate_master
+    }
+  }
   if {$new_name ne $master_name} {
     $inst swapMaster [[ord::get_db] findMaster $new_name]
     incr sized
@@ -215,12 +325,138 @@ foreach inst [$block getInsts] {
 }
 puts "fine-grained gates resized to drive their registers: $sized"
 
+# BRANCH GROUPS
+# A branch whose sinks lie apart is cut by place into the north strip, the south band and the middle west and east of
+# the hub, and each group gets its own copy of the region's gate on the hub net. A group smaller than group_minimum
+# registers joins the nearest. One whose reach (hub to the centre of its box, then half the box's perimeter) is over
+# group_reach um is cut at its median across the wider side, so that the repeated wire from the hub, not the tree,
+# covers the distance to the far sinks. One tree for the always-on branch, rooted at its sinks' centre over the macro
+# row, sent a synchronizer's clock 430 um from the hub (runs/clock_trace_make_signoff_234d5bd.txt).
+set core_box [$block getCoreArea]
+set south_edge [expr {[$core_box yMin] + [lindex $group_bands 0] * [$core_box dy]}]
+set north_edge [expr {[$core_box yMin] + [lindex $group_bands 1] * [$core_box dy]}]
+proc gate_registers {iterm} {
+  return [llength [sink_terms [[[$iterm getInst] findITerm GCLK] getNet]]]
+}
+proc group_reach {terms hub_x hub_y} {
+  lassign [term_box $terms] x0 y0 x1 y1
+  set centre_x [expr {($x0 + $x1) / 2.0}]
+  set centre_y [expr {($y0 + $y1) / 2.0}]
+  return [expr {(abs($centre_x - $hub_x) + abs($centre_y - $hub_y) + ($x1 - $x0 + $y1 - $y0) / 2.0) / $::dbu}]
+}
+proc group_weight {terms} {
+  set weight 0
+  foreach iterm $terms {
+    incr weight [gate_registers $iterm]
+  }
+  return $weight
+}
+proc cut_group {name terms hub_x hub_y} {
+  if {[group_reach $terms $hub_x $hub_y] <= $::group_reach || [group_weight $terms] < 2 * $::group_minimum} {
+    return [list $name $terms]
+  }
+  lassign [term_box $terms] x0 y0 x1 y1
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+  set ordered [lmap entry [lsort -integer -index 0 [lmap iterm $terms {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]] {lindex $entry 1}]
+  set half [expr {[group_weight $ordered] / 2}]
+  set split 0
+  set weight 0
+  while {$weight < $half} {
+    incr weight [gate_registers [lindex $ordered $split]]
+    incr split
+  }
+  set sides [expr {$axis == 0 ? {w e} : {s n}}]
+  return [concat [cut_group ${name}_[lindex $sides 0] [lrange $ordered 0 [expr {$split - 1}]] $hub_x $hub_y] \
+    [cut_group ${name}_[lindex $sides 1] [lrange $ordered $split end] $hub_x $hub_y]]
+}
+
+set group_copies 0
+set group_gates [dict create]
+foreach region $core_regions {
+  set gate [dict get $branch_gates $region]
+  set net [[$gate findITerm GCLK] getNet]
+  lassign [$gate getLocation] hub_x hub_y
+  set zones [dict create]
+  foreach iterm [sink_terms $net] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$y > $north_edge} {
+      set zone north
+    } elseif {$y < $south_edge} {
+      set zone south
+    } else {
+      set zone [expr {$x < $hub_x ? "west" : "east"}]
+    }
+    dict lappend zones $zone $iterm
+  }
+
+  # Small groups join the group whose centre is nearest their own.
+  while {[dict size $zones] > 1} {
+    set smallest ""
+    dict for {zone terms} $zones {
+      if {[group_weight $terms] < $group_minimum && ($smallest eq "" || [group_weight $terms] < [group_weight [dict get $zones $smallest]])} {
+        set smallest $zone
+      }
+    }
+    if {$smallest eq ""} break
+    lassign [term_centre [dict get $zones $smallest]] sx sy
+    set nearest ""
+    dict for {zone terms} $zones {
+      if {$zone eq $smallest} continue
+      lassign [term_centre $terms] zx zy
+      set distance [expr {abs($zx - $sx) + abs($zy - $sy)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $zone
+        set nearest_distance $distance
+      }
+    }
+    dict lappend zones $nearest {*}[dict get $zones $smallest]
+    dict unset zones $smallest
+  }
+  set groups {}
+  dict for {zone terms} $zones {
+    lappend groups {*}[cut_group $zone $terms $hub_x $hub_y]
+  }
+
+  # The largest group stays on the region's gate.
+  set largest ""
+  foreach {zone terms} $groups {
+    if {$largest eq "" || [group_weight $terms] > [group_weight [dict get $groups $largest]]} {
+      set largest $zone
+    }
+  }
+  foreach {zone terms} $groups {
+    puts [format "branch %s group %s: %d gates, %d registers, reach %.0f um%s" $region $zone [llength $terms] \
+      [group_weight $terms] [group_reach $terms $hub_x $hub_y] [expr {$zone eq $largest ? ", on the region's gate" : ""}]]
+    if {$zone eq $largest} continue
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$zone"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$net getName]_$zone"]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $terms {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation $hub_x $hub_y
+    $copy setPlacementStatus [$gate getPlacementStatus]
+    dict lappend group_gates $region $copy
+    incr group_copies
+  }
+}
+puts "hub gate copies for branch groups: $group_copies"
+
 # BRANCH ROOTS
 # Each hub gate's output, and the fab root mux's, heads one branch; the tree builder grows each branch from there, and
 # its top levels run as the branch's spine from the hub to the centre of the branch's sinks.
 set tap_nets {}
 foreach region $core_regions {
   lappend tap_nets [[[dict get $branch_gates $region] findITerm GCLK] getNet]
+  if {[dict exists $group_gates $region]} {
+    foreach copy [dict get $group_gates $region] {
+      lappend tap_nets [[$copy findITerm GCLK] getNet]
+    }
+  }
 }
 lappend tap_nets [[$fab_mux findITerm Y] getNet]
 
@@ -258,8 +494,28 @@ foreach name $leaf_nets {
     }
   }
 }
+# GROUP ROOTS
+# The tree builder starts a tree at its driver, so each group's gate stands at the centre of its sinks' box while the
+# trees are built and goes back to the hub after. Built from the hub, the top levels left one leg of 113 um and more.
+set hub_places {}
+foreach net [lrange $tap_nets 0 end-1] {
+  set head [[$net getFirstOutput] getInst]
+  dict set hub_places [$head getName] [list {*}[$head getLocation] [$head getPlacementStatus]]
+  lassign [term_box [sink_terms $net]] x0 y0 x1 y1
+  lassign [outside_macros [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
+  $head setPlacementStatus PLACED
+  $head setLocation $x $y
+}
+
+# Each leaf buffer takes at most sink_cluster_size gates within sink_cluster_diameter um. Beside registers, the tree
+# builder took gates for macros and clustered them 4 at a time within 168 um, which hung leaf buffers up to 90 um from
+# their gates. It clusters only nets of over 200 sinks, and below that ends its levels at 15 sinks unless a fanout
+# limit is set.
+set_max_fanout $sink_cluster_size [current_design]
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf $tree_root_buffer -buf_list $tree_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
+  -sink_clustering_buffer $tree_root_buffer
 
 # OPEN SINKS
 # The tree builder left two gates' clock pins of the reorder branch open, each at the same place as another gate
@@ -292,6 +548,33 @@ foreach entry $tree_sinks {
 }
 puts "clock pins left open by the tree builder and joined again: $reattached"
 
+dict for {name place} $hub_places {
+  lassign $place x y status
+  set head [$block findInst $name]
+  $head setPlacementStatus PLACED
+  $head setLocation $x $y
+  $head setPlacementStatus $status
+}
+
+# The tree builder's wire repair buffered the hub net toward the gates where they stood during the build; those
+# buffers go, so that every gate copy sits on the hub net itself.
+set hub_buffers 0
+while {1} {
+  set buffers [lmap iterm [sink_terms $hub_net] {expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}}]
+  if {![llength $buffers]} break
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [sink_terms $output] {
+      $iterm disconnect
+      $iterm connect $hub_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr hub_buffers
+  }
+}
+puts "wire repair buffers taken off the hub net: $hub_buffers"
+
 # BRANCH DRIVERS
 # A strong SLVT buffer beside each hub gate, and beside the fab root mux, drives the wire to the root of its branch.
 foreach net $tap_nets {
@@ -302,17 +585,68 @@ foreach net $tap_nets {
     -buffer_name clock_branch_driver_$name -net_name clock_branch_$name
 }
 
+# SPINE REPEATERS
+# Where the tree builder split a group at its driver, a root buffer at the centre of the first level takes its place.
+# The wire from each branch driver to that root runs along the north strip, then down to the root, with a repeater
+# every spine_repeat um. One unrepeated leg of 112 um took 53 ps at SS (run make_signoff_234d5bd).
+set repeaters 0
+foreach net $tap_nets {
+  set name [string map {clk_ ""} [$net getName]]
+  set driver [[$net getFirstOutput] getInst]
+  set loads [sink_terms $net]
+  if {[llength $loads] > 1} {
+    lassign [term_centre $loads] x y
+    lassign [outside_macros $x $y] x y
+    insert_buffer -load_pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+      -buffer_cell $trunk_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_group_root_$name -net_name clock_group_root_net_$name
+    set loads [sink_terms $net]
+  }
+  set load [lindex $loads 0]
+  lassign [$driver getLocation] x0 y0
+  lassign [[$load getInst] getLocation] x1 y1
+  set across [expr {abs($x1 - $x0)}]
+  set length [expr {$across + abs($y1 - $y0)}]
+  set count [expr {int(ceil($length / ($spine_repeat * $dbu))) - 1}]
+  set next $load
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set distance [expr {$index * $length / double($count + 1)}]
+    if {$distance <= $across} {
+      set x [expr {round($x0 + ($x1 >= $x0 ? 1 : -1) * $distance)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {round($y0 + ($y1 >= $y0 ? 1 : -1) * ($distance - $across))}]
+    }
+    lassign [outside_macros $x $y] x y
+    insert_buffer -load_pins [list "[[$next getInst] getName]/[[$next getMTerm] getName]"] -buffer_cell $trunk_buffer \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_spine_${name}_$index -net_name clock_spine_net_${name}_$index
+    set next [[[[$next getNet] getFirstOutput] getInst] findITerm A]
+    incr repeaters
+  }
+  puts [format "spine %s: %.0f um to the tree root, %d repeaters" $name [expr {$length / double($dbu)}] $count]
+}
+puts "spine repeaters: $repeaters"
+
 # SPINES
-# The branch roots and the first two levels below each of them carry three times the width and twice the spacing on
-# M6 and M7. On M4 and M5, which allow only rectangles, wide wires' joins broke that rule 74 times in detailed routing
-# (run route_first). The kit bars M6 and M7 pieces whose width is an even multiple of the minimum (M6.W.3, M7.W.3),
-# and double width drew two M6.W.3 markers in run eco_enable_order.
+# The branch roots, the repeated wire and the tree's root and first level below it carry three times the width and
+# twice the spacing on M6 and M7. On M4 and M5, which allow only rectangles, wide wires' joins broke that rule 74 times
+# in detailed routing (run route_first). The kit bars M6 and M7 pieces whose width is an even multiple of the minimum
+# (M6.W.3, M7.W.3), and double width drew two M6.W.3 markers in run eco_enable_order.
 create_ndr -name clock_spine -width [list [join $spine_layers :] *3] -spacing [list [join $spine_layers :] *2]
 set spine_nets {}
 foreach net $tap_nets {
   lappend spine_nets [$net getName]
-  set level_nets [list $net]
-  for {set level 0} {$level < $spine_levels} {incr level} {
+  set current $net
+  while {1} {
+    set loads [sink_terms $current]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+    set current [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    lappend spine_nets [$current getName]
+  }
+  set level_nets [list $current]
+  for {set level 1} {$level < $spine_levels} {incr level} {
     set next {}
     foreach level_net $level_nets {
       foreach iterm [$level_net getITerms] {
@@ -329,122 +663,6 @@ foreach name $spine_nets {
   assign_ndr -ndr clock_spine -net $name
 }
 puts "spine nets with the wide rule: [llength $spine_nets]"
-
-# A point inside a macro, or within 3 um of one, moves to the nearest point outside.
-proc outside_macros {x y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set margin [expr {round(3.0 * $dbu)}]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x_low [expr {[$box xMin] - $margin}]
-    set x_high [expr {[$box xMax] + $margin}]
-    set y_low [expr {[$box yMin] - $margin}]
-    set y_high [expr {[$box yMax] + $margin}]
-    if {$x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} continue
-    set moves [list \
-      [list [expr {$x - $x_low}] $x_low $y] \
-      [list [expr {$x_high - $x}] $x_high $y] \
-      [list [expr {$y - $y_low}] $x $y_low] \
-      [list [expr {$y_high - $y}] $x $y_high]]
-    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
-  }
-  return [list $x $y]
-}
-
-# MACRO CLOCK PINS ON THE REGISTER TREE
-# A macro clock pin behind a fine-grained gate gets a copy of that gate of its own beside the pin, so that it is
-# clocked like the gate's registers; any other gets a leaf buffer of its own.
-proc leaf_nets_below {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set drives_register 0
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
-        set output [lindex [lmap it [[$iterm getInst] getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}] 0]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      } elseif {[$master isSequential]} {
-        set drives_register 1
-      }
-    }
-    if {$drives_register} {
-      lappend leaves $current
-    }
-  }
-  return $leaves
-}
-
-set macro_copies 0
-foreach entry $macro_clocks {
-  lassign $entry iterm net_name
-  set source [$block findNet $net_name]
-  set head [[$source getFirstOutput] getInst]
-  if {[string match ICG* [[$head getMaster] getName]] && ![string match *u_gate_* [$head getName]]} {
-    incr macro_copies
-    set copy [odb::dbInst_create $block [$head getMaster] "[$head getName]_macro$macro_copies"]
-    foreach pin {CLK ENA SE} {
-      [$copy findITerm $pin] connect [[$head findITerm $pin] getNet]
-    }
-    set copy_net [odb::dbNet_create $block "${net_name}_macro$macro_copies"]
-    [$copy findITerm GCLK] connect $copy_net
-    $iterm connect $copy_net
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    lassign [outside_macros [expr {round($pin_x)}] [expr {round($pin_y)}]] x y
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on a copy of [$head getName]"
-    continue
-  }
-  # An ungated pin gets a leaf buffer of its own beside it, on the input net of a leaf buffer of its branch's register
-  # tree, so that it is clocked like that buffer's registers. The net is the one whose driver stands nearest the pin:
-  # chosen by the nearest leaf buffer instead, the latest fab pin hung 136 um from its net's driver, 51 ps of wire at
-  # SS at the tree stage of run make_signoff_100c90c.
-  set leaves {}
-  foreach leaf [leaf_nets_below $source] {
-    if {[string match BUF* [[[[$leaf getFirstOutput] getInst] getMaster] getName]]} {
-      lappend leaves $leaf
-    }
-  }
-  if {![llength $leaves]} {
-    error "no buffered register leaf below $net_name for [[$iterm getInst] getName]"
-  }
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    set feeder [[[[[$leaf getFirstOutput] getInst] findITerm A] getNet] getFirstOutput]
-    if {$feeder eq "NULL"} continue
-    lassign [[$feeder getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no driven register leaf below $net_name for [[$iterm getInst] getName]"
-  }
-  set leaf_buffer [[$best getFirstOutput] getInst]
-  incr macro_copies
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clock_macro_leaf_$macro_copies"]
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  # The net's name differs from the buffer's: a netlist may not give a cell and a wire one name.
-  set buffer_net [odb::dbNet_create $block "clock_macro_leaf_net_$macro_copies"]
-  [$buffer findITerm Y] connect $buffer_net
-  $iterm connect $buffer_net
-  lassign [outside_macros [expr {round($pin_x)}] [expr {round($pin_y)}]] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "macro clock %s/%s on a leaf buffer beside it, fed like %s, %.1f um from the net's driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
-}
 
 # The ring columns and the hub were placed FIRM in the floorplan; resized gates among them need room, so their
 # neighbours may move by a site or two now.

@@ -17,27 +17,27 @@ source [file join [file dirname [info script]] held_enables.tcl]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] trunk.tcl]
 
-# BRANCH PADDING
-# The core branches end at different depths. Buffers between a hub gate and its branch raise an early branch's mean
-# arrival toward the latest one's, one at a time, until it lies within about one buffer's delay of it.
-proc core_means {} {
+# GROUP PADDING
+# The core's branch groups end at different depths. Buffers between a hub gate and its group's branch driver raise an
+# early group's mean arrival toward the latest group's, one at a time, until it lies within pad_tolerance of it.
+proc core_group_means {} {
   set means {}
-  dict for {branch entries} [trunk_branch_arrivals] {
-    if {$branch ne "fab"} {
-      dict set means $branch [trunk_mean $entries]
+  dict for {group entries} [trunk_group_arrivals] {
+    if {[trunk_group_region $group] ne "fab" && [llength $entries]} {
+      dict set means $group [trunk_mean $entries]
     }
   }
   return $means
 }
 
-set heads [trunk_branch_heads]
+set heads [trunk_group_heads]
 
 # LEAF SPLITS
 # The tree builder ends each branch's register tree (its ungated registers, a few hundred spread over the region) on
 # three levels, so one leaf buffer may drive twenty registers up to 100 um apart: on the routed database of run
 # make_signoff_be8d317 32 clock pins came to 133 ps of slew at TT against 60. A leaf buffer with a sink over
 # leaf_split_slew ps at SS has its registers cut at the median across the wider side of their box until each group
-# has at most leaf_split_group registers within leaf_split_span um, and each group gets a buffer at its centre.
+# has at most leaf_split_group registers within leaf_split_span um.
 proc leaf_split_groups {terms} {
   set xs [lmap iterm $terms {lindex [[$iterm getInst] getLocation] 0}]
   set ys [lmap iterm $terms {lindex [[$iterm getInst] getLocation] 1}]
@@ -72,7 +72,25 @@ foreach net [$block getNets] {
   set groups [leaf_split_groups $terms]
   if {[llength $groups] < 2} continue
   incr split_nets
-  foreach group $groups {
+  # The group nearest the leaf stays on it; each other group gets a buffer of its own at its centre, fed from the
+  # leaf's input net, so that no register ends a stage deeper than its neighbours.
+  lassign [$driver_inst getLocation] leaf_x leaf_y
+  set nearest 0
+  set nearest_distance -1
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    foreach iterm [lindex $groups $index] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$nearest_distance < 0 || $distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+    }
+  }
+  set input_net [[$driver_inst findITerm A] getNet]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $nearest} continue
+    set group [lindex $groups $index]
     set sum_x 0
     set sum_y 0
     foreach iterm $group {
@@ -81,73 +99,27 @@ foreach net [$block getNets] {
       incr sum_y $y
     }
     incr leaf_splits
-    insert_buffer -buffer_cell $leaf_split_buffer \
-      -load_pins [lmap iterm $group {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
-      -location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]] \
-      -buffer_name clock_leaf_split_$leaf_splits -net_name clock_leaf_split_$leaf_splits
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_split_buffer] clock_leaf_split_$leaf_splits]
+    set split_net [odb::dbNet_create $block clock_leaf_split_net_$leaf_splits]
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $split_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
   }
   puts [format "leaf split: %s (%d registers, worst slew %.0f ps) into %d groups" [$driver_inst getName] [llength $terms] $worst [llength $groups]]
 }
 puts "leaf splits: $split_nets nets, $leaf_splits buffers"
 estimate_parasitics -placement
 
-# REGISTER TREES
-# The tree builder splits each branch into a tree of registers and a tree of fine-grained gates, and the gated
-# registers end a gate below the others. Buffers ahead of the register tree's root bring its mean to the gated one's.
-proc branch_register_root {head} {
-  foreach net [list [trunk_output_net $head]] {
-    set pending [list $net]
-    while {[llength $pending]} {
-      set current [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      foreach iterm [$current getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match clkbuf_regs_* [$inst getName]]} {
-          return $inst
-        }
-        if {[string match BUF* [[$inst getMaster] getName]] && ![string match clkbuf_* [$inst getName]]} {
-          lappend pending [trunk_output_net $inst]
-        }
-      }
-    }
-  }
-  return NULL
-}
-
-proc mean_arrival {pins} {
-  return [trunk_mean [lmap pin $pins {list $pin [trunk_arrival $pin]}]]
-}
-
-dict for {branch head} $heads {
-  set root [branch_register_root $head]
-  if {$root eq "NULL"} {
-    puts "branch $branch: no separate register tree"
-    continue
-  }
-  set all_sinks [trunk_sinks [trunk_output_net $head]]
-  set count 0
-  while {$count < $register_pad_limit} {
-    set register_sinks [trunk_sinks [trunk_output_net $root]]
-    set gated_sinks [lmap pin $all_sinks {expr {$pin in $register_sinks ? [continue] : $pin}}]
-    if {![llength $gated_sinks]} break
-    set register_mean [mean_arrival $register_sinks]
-    set gated_mean [mean_arrival $gated_sinks]
-    puts [format "branch %s: register tree mean %.1f, gated mean %.1f ps" $branch $register_mean $gated_mean]
-    if {$gated_mean - $register_mean <= $pad_tolerance} break
-    lassign [$root getLocation] x y
-    incr count
-    insert_buffer -buffer_cell $register_pad_buffer -load_pins [list "[$root getName]/A"] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clock_register_pad_${branch}_$count -net_name clock_register_pad_${branch}_$count
-    estimate_parasitics -placement
-  }
-}
-
+# The target is the latest group's mean before any pad, so that a pad's overshoot never raises it.
 set padded {}
+set latest [tcl::mathfunc::max {*}[dict values [core_group_means]]]
 for {set round 0} {$round < $pad_rounds} {incr round} {
-  set means [core_means]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set means [core_group_means]
   set changed 0
   dict for {branch mean} $means {
     if {$latest - $mean <= $pad_tolerance} continue
@@ -170,9 +142,10 @@ puts "padding buffers: $padded"
 # A leaf driver whose registers arrive more than late_tolerance ps after their domain's mean stands on a late twig of
 # its branch's tree: the tree builder's legalised buffers sometimes zig-zag around the macros, and one leaf of run
 # make_signoff_4c9c026's tree arrived at 418 ps through a 135 um detour while neighbours of the same branch arrived
-# near 360. Such a driver's clock input moves to the buffer net of the same branch, within late_radius um, whose
-# arrival brings its registers nearest the mean; every net below a branch head through buffers carries that branch's
-# clock, so the move keeps each register's clock and enable. A net takes at most late_loads moved drivers.
+# near 360. Such a driver's clock input moves to the buffer net of the same branch, in any of its groups and within
+# late_radius um, whose arrival brings its registers nearest the mean; every net below a branch head or a copy of it
+# through buffers carries that branch's clock, so the move keeps each register's clock and enable. A net takes at most
+# late_loads moved drivers.
 proc leaf_driver_of {pin} {
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
   return [[[$iterm getNet] getFirstOutput] getInst]
@@ -200,7 +173,7 @@ proc net_driver_arrival {net} {
 }
 set late_moves 0
 for {set round 0} {$round < $late_rounds} {incr round} {
-  set arrivals [trunk_branch_arrivals]
+  set arrivals [trunk_group_arrivals]
   set domain_entries [dict create core {} fab {}]
   dict for {branch entries} $arrivals {
     dict lappend domain_entries [expr {$branch eq "fab" ? "fab" : "core"}] {*}$entries
@@ -214,7 +187,12 @@ for {set round 0} {$round < $late_rounds} {incr round} {
       set driver [leaf_driver_of [lindex $entry 0]]
       dict lappend leaf_arrivals $driver [lindex $entry 1]
     }
-    set tree_nets [tree_nets_of_branch [dict get $heads $branch]]
+    set tree_nets {}
+    dict for {group head} $heads {
+      if {[trunk_group_region $group] eq [trunk_group_region $branch]} {
+        lappend tree_nets {*}[tree_nets_of_branch $head]
+      }
+    }
     set candidates {}
     foreach net $tree_nets {
       if {[$net getFirstOutput] eq "NULL"} continue
@@ -321,9 +299,9 @@ puts "leaf pads: $leaf_pads"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-dict for {branch entries} [trunk_branch_arrivals] {
+dict for {branch entries} [trunk_group_arrivals] {
   lassign [trunk_spread $entries] early late
-  puts [format "branch %-8s %5d sinks, arrival mean %.1f, from %.1f to %.1f ps" $branch [llength $entries] [trunk_mean $entries] $early $late]
+  puts [format "group %-14s %5d sinks, arrival mean %.1f, from %.1f to %.1f ps" $branch [llength $entries] [trunk_mean $entries] $early $late]
 }
 report_clock_skew
 report_worst_slack -max

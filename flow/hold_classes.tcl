@@ -52,7 +52,8 @@ if {![llength $holds]} {
 # CLOCK LEAVES AND BRANCHES
 set branch_of {}
 set clock_pin_of {}
-dict for {branch head} [trunk_branch_heads] {
+dict for {group head} [trunk_group_heads] {
+  set branch [trunk_group_region $group]
   foreach sink [trunk_sinks [trunk_output_net $head]] {
     regexp {^(.*)/([^/]+)$} $sink -> inst_name pin_name
     dict set branch_of $inst_name $branch

@@ -53,13 +53,15 @@ set signal_layers {M2 M7}
 set supply_layers {M8 M9}
 
 # CLOCK TREE
-# The five core branches in hub order; spines are the top levels of each branch's tree. Clock buffers are SLVT.
+# The five core branches in hub order. Spines are the repeated wires from the hub to each group's tree root, the root
+# and spine_levels - 1 levels below it. Clock buffers are SLVT.
 set core_regions {tx rx reorder merge on}
 set clock_layers {M4 M7}
 set clock_estimate_layer M5
 set spine_levels 2
 set spine_layers {M6 M7}
 set trunk_buffer BUFx16f_ASAP7_75t_SL
+set hub_buffer BUFx16f_ASAP7_75t_SL
 # Every clock gate and both root muxes are SLVT. On the routed tree of run make_signoff_f216b99 an RVT ICGx4 took
 # 91 ps at SS to its 16 registers and the RVT root mux 41 ps, and the ungated registers were padded to match.
 # Fine-grained gates with up to 8, 16 or 24 registers take these sizes and drive them directly.
@@ -77,13 +79,11 @@ set pad_buffer BUFx4_ASAP7_75t_SL
 # The scan clock's port buffer drives the wire from the north edge to the fab root mux at the south.
 set scan_clock_buffer_master BUFx12f_ASAP7_75t_SL
 set pad_tolerance 15.0
-set register_pad_buffer BUFx12f_ASAP7_75t_SL
-set register_pad_limit 10
 set pad_rounds 12
 # Leaf drivers whose sinks arrive more than leaf_pad_tolerance ps before their domain's mean get a pad, one a round.
 set leaf_pad_buffer BUFx4_ASAP7_75t_SL
-# Leaf buffers with a register over leaf_split_slew ps of slew at SS have their registers cut into groups, each behind a
-# buffer. The routed slew ran about a quarter above the tree stage's estimate (clkbuf_3_2_0_clk_reorder_regs, 88 ps
+# Leaf buffers with a gate or register over leaf_split_slew ps of slew at SS have their sinks cut into groups, each
+# behind a buffer. The routed slew ran about a quarter above the tree stage's estimate (clkbuf_3_2_0_clk_reorder_regs, 88 ps
 # estimated and 110 ps routed in run make_signoff_f216b99), and routed clock pins near the limit read only 4 to 16%
 # more at SS than at TT (eco_enable_routed), so 55 ps here aims at about 60 ps at TT.
 set leaf_split_slew 55.0
@@ -98,6 +98,22 @@ set late_rounds 4
 set leaf_pad_tolerance 12.0
 set leaf_pad_rounds 4
 set tree_root_buffer BUFx12f_ASAP7_75t_SL
+# Ungated registers hang on gates of their own with the enable tied high, and each SRAM clock pin on an ICGx8DC. An
+# ICGx4 took 75 ps at SS to an SRAM clock pin at the tree stage of the first trials (run cts_groups).
+set leaf_gate_master ICGx4_ASAP7_75t_SL
+set macro_gate_master ICGx8DC_ASAP7_75t_SL
+set leaf_gate_tie TIEHIx1_ASAP7_75t_L
+# Branch groups: the south band lies below the first fraction of the core's height and the north strip above the
+# second. Groups of fewer registers than group_minimum join the nearest; one that reaches further than group_reach um
+# from the hub is cut.
+set group_bands {0.28 0.84}
+set group_minimum 100
+set group_reach 250.0
+# Each leaf buffer drives at most sink_cluster_size gates. A repeater every spine_repeat um: at 100 um the farthest
+# groups' means came about 15 ps later at the tree stage, at 60 um about 30 ps (run cts_groups).
+set sink_cluster_size 6
+set sink_cluster_diameter 20.0
+set spine_repeat 150.0
 set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # TEST-ENABLE TREE

@@ -2,16 +2,37 @@
 # Shared by the clock tree stage and the trunk report: the sinks of each branch, their clock arrivals and the
 # registers at ports. Arrivals are the timer's latest rising arrival in ps, with the loaded corner and derates.
 
-# The hub gates, the fab root mux and the branch each heads.
-proc trunk_branch_heads {} {
+# The hub gates, their copies and the fab root mux, each heading one group of its branch. A region's own gate
+# heads the group named after the region; each copy heads the group named by its suffix.
+proc trunk_group_heads {} {
   set heads {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[regexp {u_gate_(\w+)\.} $name -> region] && [string match ICG* $master]} {
-      dict set heads $region $inst
+    if {[regexp {u_gate_(\w+)\.u_icg(_(\w+))?$} $name -> region - suffix] && [string match ICG* $master]} {
+      dict set heads [expr {$suffix eq "" ? $region : "${region}_$suffix"}] $inst
     } elseif {[string match *u_mux_fab.* $name] && [string match AO22* $master]} {
       dict set heads fab $inst
+    }
+  }
+  return $heads
+}
+
+proc trunk_group_region {group} {
+  foreach region [concat $::core_regions fab] {
+    if {$group eq $region || [string match ${region}_* $group]} {
+      return $region
+    }
+  }
+  error "group $group belongs to no region"
+}
+
+# The hub gate of each region and the fab root mux.
+proc trunk_branch_heads {} {
+  set heads {}
+  dict for {group inst} [trunk_group_heads] {
+    if {$group eq [trunk_group_region $group]} {
+      dict set heads $group $inst
     }
   }
   if {[dict size $heads] != 6} {
@@ -70,15 +91,27 @@ proc trunk_arrival {pin_name} {
   return $arrival
 }
 
-# Branch name -> list of {pin arrival}.
-proc trunk_branch_arrivals {} {
+# Group name -> list of {pin arrival}.
+proc trunk_group_arrivals {} {
   set arrivals {}
-  dict for {branch head} [trunk_branch_heads] {
+  dict for {group head} [trunk_group_heads] {
     set entries {}
     foreach pin [trunk_sinks [trunk_output_net $head]] {
       lappend entries [list $pin [trunk_arrival $pin]]
     }
-    dict set arrivals $branch $entries
+    dict set arrivals $group $entries
+  }
+  return $arrivals
+}
+
+# Branch name -> list of {pin arrival}, over all groups of the branch.
+proc trunk_branch_arrivals {} {
+  set arrivals {}
+  foreach branch [concat $::core_regions fab] {
+    dict set arrivals $branch {}
+  }
+  dict for {group entries} [trunk_group_arrivals] {
+    dict lappend arrivals [trunk_group_region $group] {*}$entries
   }
   return $arrivals
 }

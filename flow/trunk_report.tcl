@@ -49,12 +49,14 @@ puts "TRUNK REPORT, corner $corner, database $::env(TRUNK_DB)"
 
 # HUB GATES
 set heads [trunk_branch_heads]
+set group_heads [trunk_group_heads]
 set gate_arrivals {}
-foreach region $core_regions {
-  set pin "[[dict get $heads $region] getName]/CLK"
+dict for {group head} $group_heads {
+  if {$group eq "fab"} continue
+  set pin "[$head getName]/CLK"
   set arrival [trunk_arrival $pin]
   lappend gate_arrivals [list $pin $arrival]
-  puts [format "gate %-8s clock pin arrival %7.1f ps" $region $arrival]
+  puts [format "gate %-16s clock pin arrival %7.1f ps" $group $arrival]
 }
 lassign [trunk_spread $gate_arrivals] early late
 set spread [expr {$late - $early}]
@@ -114,15 +116,16 @@ proc region_pins {head} {
 }
 
 set region_rows {}
-foreach region [concat $core_regions fab] {
-  set head [dict get $heads $region]
+set group_arrivals [trunk_group_arrivals]
+foreach region [dict keys $group_heads] {
+  set head [dict get $group_heads $region]
   lassign [region_pins $head] clock_pin tap_pin
-  set entries [dict get $arrivals $region]
+  set entries [dict get $group_arrivals $region]
   lassign [trunk_spread $entries] early late
   set row [list $region [trunk_arrival $clock_pin] [trunk_arrival $tap_pin] [llength $entries] $early $late \
     [trunk_mean $entries] [expr {$late - $early}]]
   lappend region_rows $row
-  puts [format "region %-8s gate clock pin %6.1f ps, tap %6.1f ps, %5d sinks, insertion %6.1f to %6.1f ps, mean %6.1f, skew %5.1f ps" \
+  puts [format "group %-16s gate clock pin %6.1f ps, tap %6.1f ps, %5d sinks, insertion %6.1f to %6.1f ps, mean %6.1f, skew %5.1f ps" \
     {*}$row]
 }
 
@@ -182,10 +185,10 @@ if {[info exists ::env(TRUNK_HANDOFF)] && $::env(TRUNK_HANDOFF) ne ""} {
   puts $handoff "Latest rising arrivals in ps from the clock edge at the driver of core_clk or fab_clk (a BUFx2), with the"
   puts $handoff "block's derates (5% on cells and wires, 10% on the memories) and extracted wires."
   puts $handoff ""
-  puts $handoff [format "%-8s %6s %10s %10s %7s %9s %9s %9s %7s" region domain "gate pin" tap sinks earliest latest mean skew]
+  puts $handoff [format "%-16s %6s %10s %10s %7s %9s %9s %9s %7s" group domain "gate pin" tap sinks earliest latest mean skew]
   foreach row $region_rows {
     lassign $row region gate tap count early late mean skew
-    puts $handoff [format "%-8s %6s %10.1f %10.1f %7d %9.1f %9.1f %9.1f %7.1f" $region \
+    puts $handoff [format "%-16s %6s %10.1f %10.1f %7d %9.1f %9.1f %9.1f %7.1f" $region \
       [expr {$region eq "fab" ? "fab" : "core"}] $gate $tap $count $early $late $mean $skew]
   }
   puts $handoff ""

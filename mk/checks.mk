@@ -16,7 +16,7 @@ CHECK_X_SOURCES = $(sort $(wildcard $(CHECK_X_RTL)/*_pkg.sv)) $(filter-out %_pkg
 # Every check runs even when one before it fails.
 check-own:
 	@failed=0; \
-	for target in check-cells check-x check-scan check-power; do \
+	for target in check-cells check-x check-scan check-power check-slews; do \
 		$(MAKE) --no-print-directory $$target || failed=1; \
 	done; \
 	exit $$failed

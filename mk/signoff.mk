@@ -21,7 +21,7 @@ trunk-report: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/erquy_dpe.spef
 		TRUNK_FIGURES=$(CHECK_DIR)/trunk_$$corner.figures TRUNK_HANDOFF=$(CHECK_DIR)/trunk/$$corner.report FLOW_DIR=$(FLOW_DIR) \
 		openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/trunk_report.tcl \
 			> $(CHECK_DIR)/trunk/$$corner.log 2>&1 || failed=1; \
-		grep -E '^(gate|region|branch|domain|port|TRUNK)' $(CHECK_DIR)/trunk/$$corner.log; \
+		grep -E '^(gate|group|branch|domain|port|TRUNK)' $(CHECK_DIR)/trunk/$$corner.log; \
 		grep -q '^TRUNK PASS' $(CHECK_DIR)/trunk/$$corner.log || failed=1; \
 	done; \
 	exit $$failed
