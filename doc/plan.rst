@@ -88,58 +88,58 @@ Seams between units
 Clocking
 --------
 
-core_clk enters at the north centre. A root mux selects scan_clk when scan_mode is 1, and one trunk buffer drives the hub, where the four regional gates (transmit, receive, reorder, merge) and the always-on driver, itself an ICG with its enable tied high, share one net. Their clock arrivals therefore match within the 20 ps target by construction. From each gate a spine runs to its region and the tree builder grows the leaf tree there.
+core_clk enters at the north centre. A root mux selects scan_clk when scan_mode is 1, and one hub driver drives the hub net, where the four regional gates (transmit, receive, reorder, merge), the always-on gate (an ICG with its enable tied high) and their copies share one net. Their clock arrivals therefore match within the 20 ps target by construction. Each region's sinks are cut by place into groups, and each group hangs on its own copy of the region's gate. The copies of one gate share its enable register, so there are still four regional enables. From each copy a branch driver sends a repeated spine straight to the root of the group's tree at the group's centre, and every register sits one clock gate below that tree.
 
 As built, the clock stages (flow/cts.tcl, flow/cts_pad.tcl and flow/cts_repair.tcl) do the following.
 
-- A BUFx16f SLVT trunk buffer beside the root mux drives the hub net, and another beside each hub gate, and beside the fab root mux, drives the wire to its branch. scan_clk, whose pin stands beside core_clk's, reaches both root muxes through one buffer in the hub.
-- The root muxes (AO22x2) and every clock gate are SLVT: the hub gates are ICGx4, and each fine-grained gate takes ICGx4, ICGx6p67DC or ICGx8DC for up to 8, 16 or 24 registers. With RVT cells the root mux took 41 ps at SS and one ICGx4 91 ps on the routed tree of run ``make_signoff_f216b99`` (run ``make_signoff_100c90c``).
-- Each fine-grained gate drives its registers itself, so that a gated register sits one gate below its branch and not a gate and a second tree. Its registers are cut at the median across the wider side of their box until each group has at most 16 registers within a span of 25 um; the gate moves to the centre of the first group and each other group gets a copy at its own centre (run ``cts_split``).
-- The tree builder grows each branch from its driver, and the branch's top two levels are its spine, three times the minimum width (M6.W.3 bars even multiples) and twice the spacing on M6 and M7. It skips any net that a buffer already drives, so spines built from separate buffers ahead of it were left unbuilt (run ``cts_spines``), and regions cut out ahead of it gave no earlier latest sink (run ``cts_planned_spines``).
-- SRAM clock pins leave their nets before the tree and are hung on the register tree after it: a gated pin on its own copy of its gate beside the pin, an ungated one on a leaf buffer of its own, fed from the leaf net whose driver stands nearest the pin.
-- Padding buffers bring each branch's register tree to the mean of its gated registers and each branch to the latest branch's mean. A register-tree leaf whose registers see more than 55 ps of estimated slew at SS is cut into groups of at most 8 registers within 20 um, each behind its own buffer. A leaf driver whose registers arrive more than 25 ps after the domain's mean moves to an earlier net of its branch within 60 um, and one whose sinks arrive more than 12 ps before the mean gets a pad (runs ``cts_leaf_pads`` and ``cts_late_leaves``).
+- One BUFx16f SLVT hub driver beside the root mux drives the hub net, and a BUFx16f beside each gate copy, and beside the fab root mux, drives its group's spine. scan_clk, whose pin stands beside core_clk's, reaches both root muxes through one buffer in the hub. A hub driver for each region instead loaded the root mux with five buffers and brought the gates 17 ps later (run ``cts_groups``).
+- The root muxes (AO22x2) and every clock gate are SLVT: the hub gates and their copies are ICGx4, and each fine-grained gate takes ICGx4, ICGx6p67DC or ICGx8DC for up to 8, 16 or 24 registers. With RVT cells the root mux took 41 ps at SS and one ICGx4 91 ps on the routed tree of run ``make_signoff_f216b99`` (run ``make_signoff_100c90c``).
+- Every register is driven by a clock gate. A fine-grained gate's registers are cut at the median across the wider side of their box until each group has at most 16 registers within a span of 25 um; the gate moves to the centre of the first group and each other group gets a copy at its own centre (run ``cts_split``). Registers that no fine-grained gate drives are cut the same way, and each group gets a leaf gate of its own (ICGx4 to ICGx8DC by count) with its enable tied high by a TIEHI cell beside it. Each SRAM clock pin gets an ICGx8DC beside it, a copy of its fine-grained gate or a leaf gate; an ICGx4 took 75 ps to an SRAM pin. The tree builder then sees only gates, so that gated and ungated registers end at the same depth. Release 1.0 had a separate tree for the ungated registers, whose mean lay 32 to 89 ps below the gated one and was padded up to it.
+- A region's sinks fall into the north strip (above 0.84 of the core height), the south band (below 0.28) and the middle west and east of the hub. A group of fewer than 100 registers joins the group whose centre is nearest. A group whose reach, from the hub to the centre of its box plus half the box's perimeter, is over 250 um is cut at its median across the wider side while it keeps at least 100 registers a side, so that the spine, not the tree, covers the distance to the far corners. The largest group of each region stays on the region's gate, and each other group gets a copy on the hub net. The tree stage of run ``cts_groups`` has 29 core groups, 24 of them on copies.
+- The tree builder grows each group's tree while the group's gate stands at the centre of its sinks' box, so that the tree's root is there and not at the hub, and the gate then goes back to the hub. The wire buffers that the builder's clock-net repair left on the hub net are taken off again. Each leaf buffer drives at most 6 gates (the builder clusters only nets of over 200 sinks, and ends its levels at 15 sinks unless a fanout limit is set). Release 1.0's builder took the gates for macros and clustered them 4 at a time within 168 um, which hung leaf buffers up to 90 um from their gates.
+- The spine runs from the branch driver along the north strip and then down to the tree's root, with a BUFx16f every 150 um. With one every 100 um the farthest groups came about 15 ps later at the tree stage. The spine nets, the root and its first level carry three times the minimum width (M6.W.3 bars even multiples) and twice the spacing on M6 and M7.
+- Padding buffers between a gate copy and its branch driver bring each core group's mean to within 15 ps of the latest group's mean before padding. A leaf whose sinks see more than 55 ps of estimated slew at SS is cut into groups of at most 8 within 20 um; the group nearest the leaf stays on it and each other group gets a buffer of its own at its centre, fed from the leaf's input net, so that no gate ends a stage deeper than its neighbours. A leaf driver whose sinks arrive more than 25 ps after the domain's mean moves to an earlier net of any group of its region within 60 um, and one whose sinks arrive more than 12 ps before the mean gets a pad (runs ``cts_leaf_pads`` and ``cts_late_leaves``).
 - Every clock gate's test enable hangs on a buffer tree of its own from the scan_en port: groups of at most 8 pins within 30 um, then 90 um, then 250 um, each behind an SLVT buffer at its centre, with the root buffer at the port. Gate copies made at the tree stage had been left on their originals' nets, which repair does not buffer, and 5 SE pins stood over 320 ps after route (run ``make_signoff_f216b99``).
 - Each scan chain is reordered leaf by leaf over the same flops before hold repair, keeping its first and last flops, so that most scan hops stay under one clock leaf (flow/restitch.tcl, run ``restitch_trial``).
 - The global-route stage repairs setup to 40 ps above the flow's margin, since the detailed routes read 19 to 38 ps worse than its estimate (run ``make_signoff_4c9c026``).
 - After routing, the ECO stage (flow/eco.tcl) mends a clock driver whose sink reads over 60 ps at SS on the routed extraction: a leaf buffer whose every sink lies more than 25 um away moves to their centroid, and any other driver takes the next size up (a copy of a leaf for its far sinks broke hold in run ``eco_leaf_split``). It then repairs slew (to 10% inside Liberty's limit), setup and hold (10 ps margin) once more with parasitics extracted from the routed wires, and writes its guides and database. A session of its own (flow/eco_route.tcl) routes the block again from them and writes the routed database before it extracts, since the extraction rewrites the wires without the router's minimum-area patches (run ``eco_patches``). A route that kept the unchanged nets' wires needed more memory than the machine has (run ``eco_incremental``).
 - A last stage (flow/eco_swap.tcl) mends the setup misses that the new route leaves without touching a wire: the cells on each path within 5 ps of a miss take their SLVT flavor, whose layout and pins are the same, and a swap that would cut hold under 2 ps goes back (run ``eco_swap``).
 
-The flow's own constraints (constraints/flow.sdc) merge the two modes: besides both functional clocks and scan_clk with scan_en free, they give the scan ports the functional mode's budgets against core_clk and fab_clk and the functional ports the shift mode's against scan_clk, so that every repair sees the hold of a scan input at its first flop and of a shift-mode output. The trunk report (flow/trunk_report.tcl) measures the result against the budget below at SS, TT and FF.
+The flow's own constraints (constraints/flow.sdc) merge the two modes: besides both functional clocks and scan_clk with scan_en free, they give the scan ports the functional mode's budgets against core_clk and fab_clk and the functional ports the shift mode's against scan_clk, so that every repair sees the hold of a scan input at its first flop and of a shift-mode output. They declare the enables of the always-on gate and of the leaf gates unknown, since OpenSTA passes no edge through a gate whose enable is a constant 1. The trunk report (flow/trunk_report.tcl) measures the result against the budget below at SS, TT and FF.
 
 ================  ================  =========================================
 Budget at SS      Plan              Limit
 ================  ================  =========================================
-pin to gate pins  100 ps            
-below the gates   230 ps            
-insertion         330 ps            350 ps to every flop and SRAM clock pin
-skew per domain   60 ps             80 ps
+pin to hub gates  110 ps
+below the gates   225 ps
+insertion         335 ps            350 ps to every flop and SRAM clock pin
+skew per domain   70 ps             80 ps
 port registers    25 ps of mean     5% of the period about the mean at sign-off
 gate arrivals     by construction   20 ps
 ================  ================  =========================================
 
+The plan's 335 ps and 70 ps hold at the tree stage, with hold repaired. They leave 15 ps of insertion and 10 ps of skew for the routed wire and the ECO; the tree stage read within 6 ps of the routed latest sink in run ``make_signoff_234d5bd`` (404.4 against 398.5 ps).
+
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
-The budget below follows the latest core register stage by stage at SS, in functional mode with the sign-off derates. The first column is the routed tree of run ``make_signoff_f216b99`` (RVT gates and root mux), the second the tree stage of run ``make_signoff_100c90c`` (SLVT gates and root mux, wires estimated on M5).
+The budget below follows two core sinks stage by stage at SS at the tree stage of run ``cts_groups``, in functional mode with the sign-off derates and wires estimated on M5: the farthest group (merge, south-east corner, an SRAM clock pin at the end of a 265 um spine) and the latest sink (always-on, south band, a group with one pad). Each stage is the arrival added at its output.
 
 ===================================  ====================  ====================  ==========
-Stage                                f216b99, routed       100c90c, tree stage   Budget
+Stage                                farthest group        latest sink           Budget
 ===================================  ====================  ====================  ==========
-core_clk port and root mux           47.5 ps               37.9 ps               40 ps
-hub driver (BUFx16f)                 23.9 ps               26.2 ps               25 ps
-regional gate                        30.4 ps (ICGx2 RVT)   21.1 ps (ICGx4 SLVT)  20 ps
-branch driver (BUFx16f)              21.3 ps               21.3 ps               20 ps
-register-tree pads                   56.5 ps               none                  none
-spine wire and four tree levels      129.3 ps              143.7 ps              130 ps
-leaf buffer and its input wire       42.7 ps               105.2 ps              50 ps
-fine-grained gate                    91.1 ps (ICGx4 RVT)   31.1 ps (ICGx4 SLVT)  35 ps
-wire to the register                 1.2 ps                0.2 ps                5 ps
-latest register                      443.9 ps              386.7 ps              325 ps
+core_clk port and root mux           38.7 ps               38.7 ps               40 ps
+hub driver (BUFx16f, 29 gates)       41.0 ps               41.0 ps               40 ps
+gate copy (ICGx4)                    31.3 ps               27.4 ps               30 ps
+group pads (BUFx4)                   none                  24.7 ps (one)         by group
+branch driver (BUFx16f)              22.8 ps               21.2 ps               25 ps
+spine, with its repeaters            123.3 ps (265 um)     81.5 ps (173 um)      0.47 ps/um
+tree levels                          28.9 ps (one)         79.1 ps (two)         30 ps each
+leaf gate and wire to the pin        35.9 ps               18.8 ps               35 ps
+sink                                 321.9 ps              332.4 ps              335 ps
 ===================================  ====================  ====================  ==========
 
-Routed in run ``make_signoff_026a4ba``, the latest core register arrives at 398.7 ps at SS (328.6 ps at TT, 292.7 ps at FF) and the earliest at 289.7 ps (398.5 and 288.6 ps in run ``make_signoff_234d5bd``). The latest is an always-on synchronizer whose clock passes the always-on register tree's root at (201, 92) um 147 ps after the edge and then four levels that zig-zag across the die to (90, 32) um (runs/clock_trace_make_signoff_234d5bd.txt). The early end moves after the tree stage: the ECO sizes far leaves that the tree stage had padded, and they come about 15 ps earlier (run ``cts_far_leaves``). Padding the early leaves again in the ECO, on the routed extraction, took core skew to 85.4 ps at SS, 77.1 ps at TT and 79.1 ps at FF in a trial after release 1.0 (run ``eco_leaf_pads``); it is not in the flow yet. The budget leaves 25 ps for the routed wire. Its tightest line is the distance: a branch driver at the hub, at the north centre, reaches sinks up to about 310 um away (Manhattan) at the south corners, and a repeated clock wire costs about 60 ps per 100 um at SS with the buffer included (the branch driver to the first tree buffer of the merge branch, 122 um in 72 ps, on the tree of make_signoff_100c90c). The largest single miss at the tree stage is a leaf buffer hung 90 um from its driver (50 ps of wire), which the tree builder leaves where its third level fans out to up to 17 leaves over the whole region.
-
-Skew is balanced in three steps at the tree stage. The tree builder splits each branch into a tree of ungated registers and one of fine-grained gates, whose registers end one gate lower; buffers ahead of the register tree's root bring its mean to the gated mean. Buffers between a hub gate and its branch driver bring each branch's mean to the latest branch's. Leaf drivers whose registers arrive more than 12 ps before the domain mean get a pad, and those more than 25 ps after it move to an earlier net of their branch within 60 um. Before the pads the gated mean lies 32 to 89 ps above the register tree's in the core branches with SLVT gates (make_signoff_100c90c), against 40 to 68 ps with RVT gates (make_signoff_f216b99), since the register trees got faster too. Those pads are insertion that every ungated register carries, and a gate tree no deeper than the register tree would save it.
+The spine is the largest line. A BUFx16f every 150 um and the root buffer at its end take about 0.47 ps per um at SS with the wires estimated on M5; at three times the minimum width the spine's M6 and M7 wires have about a fifth of the estimate's resistance per um, so the routed spine should come out faster than this. Every group is padded to the latest group's mean, so the sinks of the near groups, not the far ones, end latest.
 
 A regional enable is ``not gating allowed OR reset OR wake OR busy``, computed one cycle ahead and registered on the always-on branch next to its gate. The register's output is the enable of the gate's latch, so the region gets an edge at the end of exactly those cycles in which the register is 1. Wake terms are always-on flags: the transmit FIFO's synchronized non-empty flag and a pending transmit descriptor for transmit, the rx_axis skid buffer for receive, the receive enable for reorder, and the receive and reorder enables for merge. Busy is the OR of the region's own valid flops, which hold their value while the clock is stopped, so a region never stops with work inside it. A handshake into a gated region counts only in a cycle in which its enable register is 1.
 
