@@ -51,3 +51,4 @@ eco_leaf_pads,2026-12-26,026a4ba,eco,31.7,,0,-2.8,,,,,ECO on the routed database
 clock_slews_release_1.0,2026-12-26,3c109a0,final,,,,,,,,,make check-slews on the routed database and extraction of make_signoff_026a4ba (release 1.0): SLEWS FAIL at every corner and mode; clock-tree pins over 60 ps at TT 293 in shift and 292 in func (248 buffer inputs 44 gate clock pins and the fab root mux scan_clk input) worst 174.0 ps at clock_macro_leaf_13/A; SS 156 over 87.6 ps; FF 278 over 60 ps; register and SRAM clock pins within (44.8 and 27.2 ps at TT); SS limit 60 ps times 1.46 (99th percentile of SS/TT over 22252 pins)
 views_trial_026a4ba_check,2026-12-26,0d592c2,views,,,,,,,,,make views-trial with the new check on copies of the release 1.0 views of make_signoff_026a4ba: TRIAL FAIL (make exit 2); model optimistic up to 44.7 ps setup and 75.5 ps hold at data ports and 220.1 to 333.6 ps at reset pins as in views_trial_026a4ba; 31153 port checks over 5 ps; no max_transition stated
 views_trial_model_fix,2026-12-26,0d592c2,views,,,,,,,,,make views (Liberty rebuilt at d95786d with derated port figures; early clock-to-output arcs; reset arcs without latency; input setup at 60/40/30 ps slew at SS/TT/FF) then make views-trial on the final database of make_signoff_026a4ba: TRIAL PASS; worst optimism 2.2 ps hold at m_axi_wdata[92] (SS); setup pessimistic at every data port (-0.5 ps at worst) and at the reset pins (-5.6 to -8.0 ps)
+cts_groups,2026-12-26,a9f80fe,cts,-0.8,,,8.0,,,,,tree-stage trials of the branch-group structure on the repair.odb of make_signoff_026a4ba (SS estimate): final flow core sinks 291.1 to 332.4 ps (skew 41.3) before hold repair; after hold repair core 330.3 ps / 41.3 ps at SS 261.9 / 37.5 at TT 228.8 / 38.9 at FF; fab 269.4 / 33.6 at SS; port registers within 19.2 ps; gate spread 2.9 ps; 8414 hold buffers at the tree stage (10736 in make_signoff_026a4ba)
