@@ -32,7 +32,8 @@ Results, core sinks at SS after the tree stage's pads (earliest to latest, media
 
 .. code-block:: text
 
-   spine repeater every 100 um, groups cut above 300 um reach    302.3 to 370.8, median 320.9
+   spine repeater every 100 um, groups cut above 300 um reach    327.0 to 380.7 (group figures)
+   every 150 um, same                                            302.3 to 370.8, median 320.9
    every 150 um, cut above 250 um, leaf splits from 70 ps        289.6 to 338.9, median 307.1
    as above, cut above 220 um                                    306.8 to 355.5, median 318.5
    cut by span instead (groups over 100 um wide)                 309.8 to 377.2, median 326.6
@@ -44,6 +45,11 @@ Results, core sinks at SS after the tree stage's pads (earliest to latest, media
    ICGx6p67DC back, one hub driver, late leaves move to any      291.1 to 332.4, median 311.5
    group of their region (commit a9f80fe)
    same, groups also cut above 90 um of span                     296.9 to 343.3, median 311.0
+
+Before the pads, the 150 um spacing brought the farthest groups' means 15 to 20 ps earlier than 100 um (tx_south
+320.1 to 304.8 ps, merge 342.9 to 323.4 ps). An earlier trial with a repeater every 60 um came another 27 to 34 ps
+later, but it also had leaf clusters of 8 within 30 um and the tree builder's own leaf buffer, so that figure does not
+isolate the spacing.
 
 The per-region hub drivers loaded the root mux (84 ps of slew, 60.3 ps at its output against 38.7) and brought every
 gate 17 ps later. The ICGx4 for 9 to 16 registers lightened the leaves but took every gated register about 10 ps
