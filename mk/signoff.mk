@@ -8,7 +8,7 @@ SIGNOFF_FLAGS ?=
 TRUNK_CORNERS = slow typical fast
 OWN_CHECKS = trunk power cells xcheck scan slews
 
-.PHONY: signoff signoff-command trunk-report clock-trace own-checks
+.PHONY: signoff signoff-command trunk-report clock-trace own-checks path-excerpt
 
 # TRUNK REPORT
 # One session for each corner on the routed database, with the block's extracted parasitics. Each corner also leaves
@@ -35,6 +35,13 @@ clock-trace: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/erquy_dpe.spef
 	TRACE_DB=$(FLOW_DIR)/6_final.odb TRACE_CORNER=$(TRACE_CORNER) TRACE_SPEF=$(VIEWS_DIR)/erquy_dpe.spef \
 	TRACE_PINS='$(TRACE_PINS)' FLOW_DIR=$(FLOW_DIR) \
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/clock_trace.tcl
+
+# PATH EXCERPT
+# `make path-excerpt EXCERPT=runs/<run>_paths.txt` writes the three worst setup and hold paths of each mode and corner
+# from the sign-off command's reports, with their stages, for a run record.
+path-excerpt:
+	@test -n "$(EXCERPT)" || { echo "path-excerpt: EXCERPT names no file"; exit 1; }
+	python3 flow/path_excerpt.py $(SIGNOFF_OUT)/timing $(EXCERPT)
 
 signoff-command: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/erquy_dpe.log; \
