@@ -65,15 +65,39 @@ foreach inst [$block getInsts] {
 #   sinks' centroid, fed from its own input net, was tried in run eco_leaf_split and took 418 hold endpoints below
 #   zero after the new route (worst -54.9 ps at FF): the repair had timed the copies without wires, and a copy at
 #   the centroid of sinks on both sides of the buffer lengthened the path to some of them.
+# - Every input on a clock net counts, buffers' and gates' as well as registers': release 1.0 had 248 buffer inputs and
+#   the fab root mux's scan_clk input over 60 ps at TT, which the ECO did not look at (run clock_slews_release_1.0).
 set eco_clock_slew 60.0
 set eco_leaf_reach 25.0
-set eco_clock_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+set eco_clock_sizes {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 set eco_gate_sizes {ICGx2 ICGx4 ICGx6p67DC ICGx8DC}
 set dbu [$block getDbUnitsPerMicron]
+
+# The cells of the clock trees, from the clock ports through buffers, inverters, gates and the root muxes.
+set clock_cells [dict create]
+set pending [lmap port {core_clk fab_clk scan_clk} {[$block findBTerm $port] getNet}]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $clock_cells [$inst getName]] || ![regexp {^(BUF|INV|CKINV|ICG|AO22)} [[$inst getMaster] getName]]} continue
+    dict set clock_cells [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "clock-tree cells: [dict size $clock_cells]"
+
 set clock_upsized 0
 set clock_moved 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {![dict exists $clock_cells [$inst getName]]} continue
   if {![regexp {^(BUF|ICG)[^_]*_ASAP7_75t_(\w+)$} $master_name -> kind vt]} continue
   set sizes [expr {$kind eq "ICG" ? $eco_gate_sizes : $eco_clock_sizes}]
   set output [[$inst findITerm [expr {$kind eq "ICG" ? "GCLK" : "Y"}]] getNet]
@@ -83,14 +107,18 @@ foreach inst [$block getInsts] {
   set far {}
   set near 0
   set dummies {}
+  set leaf 1
   lassign [$inst getLocation] driver_x driver_y
   foreach iterm [$output getITerms] {
     if {[$iterm isOutputSignal]} continue
     set sink [$iterm getInst]
     set sink_master [$sink getMaster]
-    if {[string match INV* [$sink_master getName]] && [[$sink findITerm Y] getNet] eq "NULL"} {
+    if {[regexp {^(CK)?INV} [$sink_master getName]] && [[$sink findITerm Y] getNet] eq "NULL"} {
       lappend dummies $sink
       continue
+    }
+    if {[regexp {^(BUF|INV|CKINV)} [$sink_master getName]]} {
+      set leaf 0
     }
     lassign [$sink getLocation] sink_x sink_y
     if {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / double($dbu) > $eco_leaf_reach} {
@@ -98,14 +126,12 @@ foreach inst [$block getInsts] {
     } else {
       incr near
     }
-    if {[[$iterm getMTerm] getName] ni {CLK clk wclk rclk}} continue
-    if {![$sink_master isSequential] && ![$sink_master isBlock] && ![string match ICG* [$sink_master getName]]} continue
     incr clock_sinks
     set slew [get_property [get_pins "[$sink getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
     set worst [expr {max($worst, $slew)}]
   }
   if {!$clock_sinks || $worst <= $eco_clock_slew} continue
-  if {$kind eq "BUF" && [llength $far] && !$near} {
+  if {$kind eq "BUF" && $leaf && [llength $far] && !$near} {
     set sum_x 0
     set sum_y 0
     foreach sink $far {
@@ -135,6 +161,50 @@ foreach inst [$block getInsts] {
   puts [format "clock driver %s: %s to %s for %.1f ps at a sink" [$inst getName] $master_name $next $worst]
 }
 puts "clock drivers upsized: $clock_upsized, leaves moved: $clock_moved"
+
+# EARLY LEAVES
+# The sizing above brings some leaves earlier after the tree stage padded them; in run make_signoff_026a4ba the
+# earliest core sinks came about 15 ps earlier in the ECO (run cts_far_leaves). A leaf driver whose earliest sink lies
+# more than eco_skew_floor ps below its domain's latest sink gets a pad buffer ahead of its clock input at its own
+# place, one round at a time, on the routed extraction. The floor is 5 ps inside the skew limit of 80 ps; on release
+# 1.0's routed database this took the core skew at SS from 109.0 to 85.4 ps (run eco_leaf_pads). Arrivals are the
+# functional ones: scan_clk stops at the root muxes while the leaves are measured.
+source [file join [file dirname [info script]] trunk.tcl]
+set eco_skew_floor 75.0
+set eco_pad_rounds 3
+set eco_pad_buffer BUFx4_ASAP7_75t_SL
+set eco_pads 0
+set_case_analysis 0 [get_ports scan_mode]
+for {set round 0} {$round < $eco_pad_rounds} {incr round} {
+  set domains [dict create core {} fab {}]
+  dict for {branch entries} [trunk_branch_arrivals] {
+    dict lappend domains [expr {$branch eq "fab" ? "fab" : "core"}] {*}$entries
+  }
+  set padded_now 0
+  dict for {domain entries} $domains {
+    set floor [expr {[tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]] - $eco_skew_floor}]
+    set drivers [dict create]
+    foreach entry $entries {
+      set iterm [sta::sta_to_db_pin [get_pins [lindex $entry 0]]]
+      dict lappend drivers [[[$iterm getNet] getFirstOutput] getInst] [lindex $entry 1]
+    }
+    dict for {driver values} $drivers {
+      if {[tcl::mathfunc::min {*}$values] >= $floor} continue
+      set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+      lassign [$driver getLocation] x y
+      incr eco_pads
+      incr padded_now
+      insert_buffer -buffer_cell $eco_pad_buffer -load_pins [list "[$driver getName]/$input"] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_leaf_pad_$eco_pads -net_name eco_leaf_pad_$eco_pads
+    }
+    puts [format "early leaves round %d, %s: floor %.1f ps" $round $domain $floor]
+  }
+  puts "early leaves round $round: $padded_now pads"
+  if {!$padded_now} break
+}
+puts "early leaf pads: $eco_pads"
+unset_case_analysis [get_ports scan_mode]
 
 # REPAIR
 # The global router keeps the routing stage's reserves and follows the repair's changes.

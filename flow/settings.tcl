@@ -110,7 +110,7 @@ set group_bands {0.28 0.84}
 set group_minimum 100
 set group_reach 250.0
 # Each leaf buffer drives at most sink_cluster_size gates. A repeater every spine_repeat um: at 100 um the farthest
-# groups' means came about 15 ps later at the tree stage, at 60 um about 30 ps (run cts_groups).
+# groups' means came 15 to 20 ps later at the tree stage (run cts_groups).
 set sink_cluster_size 6
 set sink_cluster_diameter 20.0
 set spine_repeat 150.0
