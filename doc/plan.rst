@@ -102,7 +102,7 @@ As built, the clock stages (flow/cts.tcl, flow/cts_pad.tcl and flow/cts_repair.t
 - Every clock gate's test enable hangs on a buffer tree of its own from the scan_en port: groups of at most 8 pins within 30 um, then 90 um, then 250 um, each behind an SLVT buffer at its centre, with the root buffer at the port. Gate copies made at the tree stage had been left on their originals' nets, which repair does not buffer, and 5 SE pins stood over 320 ps after route (run ``make_signoff_f216b99``).
 - Each scan chain is reordered leaf by leaf over the same flops before hold repair, keeping its first and last flops, so that most scan hops stay under one clock leaf (flow/restitch.tcl, run ``restitch_trial``).
 - The global-route stage repairs setup to 40 ps above the flow's margin, since the detailed routes read 19 to 38 ps worse than its estimate (run ``make_signoff_4c9c026``).
-- After routing, the ECO stage (flow/eco.tcl) mends a clock driver whose sink reads over 60 ps at SS on the routed extraction: a leaf buffer whose every sink lies more than 25 um away moves to their centroid, and any other driver takes the next size up (a copy of a leaf for its far sinks broke hold in run ``eco_leaf_split``). It then repairs slew (to 10% inside Liberty's limit), setup and hold (10 ps margin) once more with parasitics extracted from the routed wires, and writes its guides and database. A session of its own (flow/eco_route.tcl) routes the block again from them and writes the routed database before it extracts, since the extraction rewrites the wires without the router's minimum-area patches (run ``eco_patches``). A route that kept the unchanged nets' wires needed more memory than the machine has (run ``eco_incremental``).
+- After routing, the ECO stage (flow/eco.tcl) mends a clock-tree cell any of whose inputs on its output net (a buffer's, gate's, root mux's, register's or SRAM's) reads over 60 ps at SS on the routed extraction: a leaf buffer whose every sink lies more than 25 um away moves to their centroid, and any other cell takes the next size up, up to BUFx24 (a copy of a leaf for its far sinks broke hold in run ``eco_leaf_split``). Release 1.0 looked only at register, SRAM and gate clock pins and left 248 buffer inputs over 60 ps at TT (run ``clock_slews_release_1.0``). A leaf driver whose earliest sink then lies more than 75 ps below its domain's latest sink, 5 ps inside the skew limit, gets a pad ahead of its clock input, in up to three rounds; on release 1.0's routed database this took the core skew at SS from 109.0 to 85.4 ps (run ``eco_leaf_pads``). It then repairs slew (to 10% inside Liberty's limit), setup and hold (10 ps margin) once more with parasitics extracted from the routed wires, and writes its guides and database. A session of its own (flow/eco_route.tcl) routes the block again from them and writes the routed database before it extracts, since the extraction rewrites the wires without the router's minimum-area patches (run ``eco_patches``). A route that kept the unchanged nets' wires needed more memory than the machine has (run ``eco_incremental``).
 - A last stage (flow/eco_swap.tcl) mends the setup misses that the new route leaves without touching a wire: the cells on each path within 5 ps of a miss take their SLVT flavor, whose layout and pins are the same, and a swap that would cut hold under 2 ps goes back (run ``eco_swap``).
 
 The flow's own constraints (constraints/flow.sdc) merge the two modes: besides both functional clocks and scan_clk with scan_en free, they give the scan ports the functional mode's budgets against core_clk and fab_clk and the functional ports the shift mode's against scan_clk, so that every repair sees the hold of a scan input at its first flop and of a shift-mode output. They declare the enables of the always-on gate and of the leaf gates unknown, since OpenSTA passes no edge through a gate whose enable is a constant 1. The trunk report (flow/trunk_report.tcl) measures the result against the budget below at SS, TT and FF.

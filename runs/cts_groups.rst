@@ -74,4 +74,4 @@ earlier. The tree has 29 core groups, 24 of them on gate copies, 189 leaf gates 
 gates.
 
 Not checked here: the routed figures, the ECO's effect on them, and the clock-tree slews on routed wires; the whole
-sign-off run at commit a9f80fe is the run that covers them (make_signoff_a9f80fe).
+sign-off run from a clean checkout of commit b353bfe, whose flow differs from a9f80fe only in the ECO, is the run that covers them (make_signoff_b353bfe).
