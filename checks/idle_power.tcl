@@ -140,10 +140,12 @@ proc standard_cell_mw {} {
   return [expr {($total - $macro - $pad) * 1e3}]
 }
 
-# The idle window is measured with every regional gate closed; the always-on branch stays open.
+# The idle window is measured with every regional gate and its copies closed; the always-on branch stays open.
 set regional_gates {}
 foreach region {tx rx reorder merge} {
-  lappend regional_gates u_clock_ctrl.u_gate_$region.u_icg
+  foreach gate [get_cells u_clock_ctrl.u_gate_$region.u_icg* -filter "ref_name =~ ICG*"] {
+    lappend regional_gates [get_full_name $gate]
+  }
 }
 set open_gates {}
 set results {}
@@ -159,7 +161,7 @@ foreach window {full idle} {
     fail [format "only %.1f%% of the registers matched a simulated bit, against a floor of %.0f%%" \
       $match_pct $register_match_floor_pct]
   }
-  foreach gate [get_cells u_clock_ctrl.u_gate_*.u_icg] {
+  foreach gate [get_cells u_clock_ctrl.u_gate_*.u_icg* -filter "ref_name =~ ICG*"] {
     set enable [get_property [get_pins -of_objects $gate -filter "lib_pin_name==ENA"] activity]
     set gated [get_property [get_pins -of_objects $gate -filter "lib_pin_name==GCLK"] activity]
     set gate_name [get_full_name $gate]
