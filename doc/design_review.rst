@@ -218,3 +218,58 @@ The full passes found these cases in the layout flow. Each fix is in the flow an
      - serious
      - The ECO moves a leaf whose every sink lies over 25 um away to their centroid; a copy for far sinks alone was tried and broke hold (run ``eco_leaf_split``).
      - signoff ``clocks``; run ``make_signoff_026a4ba``
+
+Clock structure review
+----------------------
+
+We worked the branch-group clock structure of the implementation plan (section Clocking) through concrete cases on the tree-stage databases of run ``cts_groups``, before and after hold repair, with the clock wires estimated on M5. A row of severity none records a case that we checked and found no fault in. A row marked open could not be checked at the tree stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L7
+     - Gate copies and their enables. No fault found. All 24 copies stand on the hub net and share their original's enable net. The enable paths meet setup at SS by 437.9 to 488.1 ps, every latch captures at the same rising edge as its original, and the 29 gate clock pins lie within 2.9 ps at SS and 3.0 ps at FF.
+     - none
+     - None needed.
+     - run ``cts_groups``; the trunk report
+   * - L8
+     - Scan shift through the root muxes and the copies. No fault found. With the held enables declared, scan_clk reaches all 17,938 register and macro clock pins through both root muxes, and no pin loses its clock in func. After hold repair all 2,115 clock gates, the leaf and SRAM gates among them, take their test enable from the scan_en tree, and shift hold reads +10.8 ps at SS and +8.0 ps at FF.
+     - none
+     - None needed.
+     - run ``cts_groups``; sign-off shift, routed run pending
+   * - L9
+     - The views trial declares the leaf gates' enables by the pattern ``clock_leaf_gate_*``, but under the trial's top those gates are named ``u_dpe/clock_leaf_gate_N``, so the pattern matches none of them, as a two-level netlist linked the same way shows. With only the always-on gates declared, 1,363 register and 13 macro clock pins have no clock in func and in shift, among them 500 of the 2,550 port registers (``u_axi_rd.m_axi_arvalid`` for one).
+     - serious
+     - The trial matches ``*clock_leaf_gate_*``, as it matches ``*u_gate_on*``. Not yet made.
+     - run ``cts_groups``; the views trial, routed run pending
+   * - L10
+     - The hand-off SDC declares the enables of all 210 leaf gates unknown in both modes, but the integration notes (section Clocks) list only the always-on gate's enable and the test enables, and still put five gates on the hub net where there are now 29.
+     - minor
+     - The integration notes name the leaf gates and the gate copies. Not yet made.
+     - a functional SDC written as the views write it, run ``cts_groups``; the views, routed run pending
+   * - L11
+     - Leaf gates timed by the committed mode constraints alone. Not checked. OpenSTA with the functional constraints alone leaves 5,226 of 17,938 clock pins unclocked, and with the shift constraints alone all of them, while the held enables clock every pin. Whether sign-off's timer clocks them needs a sign-off run.
+     - open
+     - None yet.
+     - signoff ``timing`` and ``clocks``, routed run pending
+   * - L12
+     - Port registers and crossings. No fault found. Port registers stand -12.9 to +19.2 ps from their domain's mean at SS and -10.2 to +14.6 ps at FF, and every synchronizer's first stage within 20.4 ps of its mean at SS. The crossings have no hold check and their bounds ignore clock latency, so the groups do not change them, and the worst crossing slack is +201.1 ps at SS.
+     - none
+     - None needed.
+     - run ``cts_groups``; the trunk report
+   * - L13
+     - Reference registers of the flow's port budgets. No fault found. The flow's constraints choose each clock's reference register before they declare the held enables, so their mean leaves out the registers of the always-on and leaf gates. The chosen registers lie 1.9 to 7.4 ps from the mean of all registers at SS and FF, inside the 10 ps hold margin.
+     - none
+     - None needed while the offset stays inside the margin.
+     - run ``cts_groups``, after hold repair
+   * - L14
+     - Budget at SS and FF. No fault found. Both stage columns of the plan's table match the database to 0.1 ps (farthest group 321.9 ps at a receive FIFO write clock, latest sink 332.4 ps at ``u_cmd_table.rdreq_valid``). Core skew is 41.3 ps at SS and 38.9 ps at FF, fab skew 33.5 and 22.9 ps, and after hold repair the latest core sink reads 330.3 ps at SS.
+     - none
+     - None needed.
+     - run ``cts_groups``; the trunk report; sign-off, routed run pending
