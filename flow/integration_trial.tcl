@@ -142,7 +142,7 @@ if {$model eq "liberty"} {
   set held_enables {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    if {[string match *u_gate_on* [$inst getName]] || [string match clock_leaf_gate_* [$inst getName]]} {
+    if {[string match *u_gate_on* [$inst getName]] || [string match *clock_leaf_gate_* [$inst getName]]} {
       lappend held_enables [get_pins -of_objects [get_cells [$inst getName]] -filter "name == ENA"]
     }
     if {$mode eq "shift"} {
