@@ -246,12 +246,12 @@ We worked the branch-group clock structure of the implementation plan (section C
    * - L9
      - The views trial declares the leaf gates' enables by the pattern ``clock_leaf_gate_*``, but under the trial's top those gates are named ``u_dpe/clock_leaf_gate_N``, so the pattern matches none of them, as a two-level netlist linked the same way shows. With only the always-on gates declared, 1,363 register and 13 macro clock pins have no clock in func and in shift, among them 500 of the 2,550 port registers (``u_axi_rd.m_axi_arvalid`` for one).
      - serious
-     - The trial matches ``*clock_leaf_gate_*``, as it matches ``*u_gate_on*``. Not yet made.
+     - The trial matches ``*clock_leaf_gate_*``, as it matches ``*u_gate_on*`` (commit 49951f0).
      - run ``cts_groups``; the views trial, routed run pending
    * - L10
      - The hand-off SDC declares the enables of all 210 leaf gates unknown in both modes, but the integration notes (section Clocks) list only the always-on gate's enable and the test enables, and still put five gates on the hub net where there are now 29.
      - minor
-     - The integration notes name the leaf gates and the gate copies. Not yet made.
+     - The integration notes (Clocks, Root muxes and modes, and the exception table) name the leaf gates and the gate copies.
      - a functional SDC written as the views write it, run ``cts_groups``; the views, routed run pending
    * - L11
      - Leaf gates timed by the committed mode constraints alone. Not checked. OpenSTA with the functional constraints alone leaves 5,226 of 17,938 clock pins unclocked, and with the shift constraints alone all of them, while the held enables clock every pin. Whether sign-off's timer clocks them needs a sign-off run.

@@ -90,7 +90,7 @@ scan_clk    100 MHz     the scan controller; used only when scan_mode is 1
 Root muxes and modes
 ~~~~~~~~~~~~~~~~~~~~
 
-Each domain has a root mux, an AO22 cell (``u_clock_ctrl.u_mux_core`` and ``u_clock_ctrl.u_mux_fab``), which passes scan_clk when scan_mode is 1. The scan_clk pin stands beside core_clk at the north edge, and one buffer in the hub drives both muxes. Behind the core mux, one trunk buffer drives the hub, where the four regional gates and the always-on gate share a net. The fab domain has no regional gate.
+Each domain has a root mux, an AO22 cell (``u_clock_ctrl.u_mux_core`` and ``u_clock_ctrl.u_mux_fab``), which passes scan_clk when scan_mode is 1. The scan_clk pin stands beside core_clk at the north edge, and one buffer in the hub drives both muxes. Behind the core mux, one hub driver drives the hub net, where the four regional gates, the always-on gate and their copies share a net (29 gates in run make_signoff_b353bfe). Each copy shares its original's enable and feeds one group of its region's registers. Every register and SRAM clock pin sits below a clock gate; those that no enable gates hang on leaf gates (``clock_leaf_gate_*``) whose enable is tied high. The fab domain has no regional gate.
 
 =======  =========  =======  ===================================  ============================
 Mode     scan_mode  scan_en  Clocks                               Views
@@ -207,9 +207,9 @@ set_max_delay 10000 -ignore_clock_latency          shift   one shift period boun
 from both reset pins                                       stage of its synchronizer
 set_false_path -hold from both reset pins          both    a reset pin has no clock, so it has no hold relation with
                                                            its synchronizer
-set_logic_dc on the always-on gate's enable        both    OpenSTA passes no rising edge through a clock gate whose
-(func), and on every clock gate's test enable              enable is held at 1; declaring it unknown keeps the branch
-(shift)                                                    clocked
+set_logic_dc on the enables of the always-on gate  both    OpenSTA passes no rising edge through a clock gate whose
+and its copies and of the leaf gates, and (shift)          enable is held at 1; declaring it unknown keeps the branch
+on every clock gate's test enable                          clocked
 =================================================  ======  ===========================================================
 
 Each reset pin is referred to its own clock (to scan_clk in shift) with an input delay of 0, only so that its bound has a start.
