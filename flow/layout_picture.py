@@ -55,6 +55,8 @@ PIN = (40, 40, 40)
 HUB_BOX = (0, 0, 0)
 GATE = (255, 230, 0)
 BRANCH = (255, 150, 150)
+COPY = (200, 170, 0)
+ROOT = (0, 170, 200)
 
 # Units in a colour family each: transmit warm, receive blue, reorder and merge green, commands violet, AXI brown.
 UNITS = [
@@ -265,9 +267,12 @@ def collect(block):
             macros.append((name, master.getName(), inst.getBBox()))
             continue
         master_name = master.getName()
-        gate = re.search(r"u_gate_(\w+?)\.", name)
+        gate = re.search(r"u_gate_(\w+?)\.u_icg(_\w+)?$", name)
         if gate and master_name.startswith("ICG"):
-            special.setdefault("gates", {})[gate.group(1)] = inst
+            if gate.group(2) is None:
+                special.setdefault("gates", {})[gate.group(1)] = inst
+            else:
+                special.setdefault("copies", []).append(inst)
         elif "u_mux_core." in name and master_name.startswith("AO22"):
             special["core_mux"] = inst
         elif "u_mux_fab." in name and master_name.startswith("AO22"):
@@ -275,8 +280,10 @@ def collect(block):
         elif name.startswith("clock_hub_driver"):
             special["hub"] = inst
         elif name.startswith("clock_branch_driver_"):
-            region = re.match(r"clock_branch_driver_(?:core_)?([a-z]+?)\d*$", name)
-            special.setdefault("branches", {})[region.group(1) if region else name] = inst
+            group = re.match(r"clock_branch_driver_(?:core_)?([a-z_]+?)\d*$", name)
+            special.setdefault("branches", {})[group.group(1) if group else name] = inst
+        elif name.startswith("clkbuf_0_clk_"):
+            special.setdefault("roots", {})[re.sub(r"^clkbuf_0_clk_(core_)?", "", name)] = inst
         if name.startswith("FILLER") or master.isFiller():
             continue
         if not inst.isPlaced():
@@ -541,10 +548,13 @@ def main(database, path):
         marks.append(("diamond", to_x(x), to_y(y), CORE_SPINE, "core_clk mux", "below"))
         x, y = centre(special["hub"].getBBox())
         marks.append(("triangle", to_x(x), to_y(y), CORE_SPINE, "hub driver", "below"))
-        for region, inst in special.get("branches", {}).items():
-            if region != "fab":
+        for group, inst in special.get("branches", {}).items():
+            if group != "fab":
                 x, y = centre(inst.getBBox())
-                marks.append(("circle", to_x(x), to_y(y), BRANCH, region + " driver", "below"))
+                marks.append(("circle", to_x(x), to_y(y), BRANCH, "", "none"))
+        for inst in special.get("copies", []):
+            x, y = centre(inst.getBBox())
+            marks.append(("square", to_x(x), to_y(y), COPY, "", "none"))
         for region in REGIONS:
             x, y = centre(special["gates"][region].getBBox())
             marks.append(("square", to_x(x), to_y(y), GATE, "gate " + region, "above"))
@@ -554,12 +564,18 @@ def main(database, path):
     draw_cells(to_x, to_y, 1)
     draw_macros(to_x, to_y, True)
     draw_spines(to_x, to_y, 3)
+    for group, inst in sorted(special.get("roots", {}).items()):
+        if group == "fab":
+            continue
+        x, y = centre(inst.getBBox())
+        canvas.symbol("circle", to_x(x), to_y(y), 6, ROOT)
+        canvas.text(to_x(x) + 9, to_y(y) - text_height(SMALL_SCALE) / 2, group, BLACK, SMALL_SCALE)
     canvas.outline(to_x(die.xMin()), to_y(die.yMax()), to_x(die.xMax()) + 1, to_y(die.yMin()) + 1, DIE, 2)
     core = block.getCoreArea()
     canvas.outline(to_x(core.xMin()), to_y(core.yMax()), to_x(core.xMax()) + 1, to_y(core.yMin()) + 1, (150, 150, 150), 1)
 
     # CLOCK HUB
-    hub_insts = [special["core_mux"], special["hub"]] + list(special["gates"].values())
+    hub_insts = [special["core_mux"], special["hub"]] + list(special["gates"].values()) + special.get("copies", [])
     hub_insts += [inst for region, inst in special.get("branches", {}).items() if region != "fab"]
     hub_boxes = [inst.getBBox() for inst in hub_insts]
     hub = (min(box.xMin() for box in hub_boxes) - dbu, min(box.yMin() for box in hub_boxes) - 0.6 * dbu,
@@ -640,8 +656,8 @@ def main(database, path):
     marks = symbols(inset_x, inset_y)
     place_mark_labels(canvas, [mark for mark in marks if mark[5] == "above"], inset_top - 4, -1)
     place_mark_labels(canvas, [mark for mark in marks if mark[5] == "below"], inset_top + INSET_HEIGHT + 4, 1)
-    for kind, x, y, colour, _, _ in marks:
-        canvas.symbol(kind, x, y, 9, colour)
+    for kind, x, y, colour, words, _ in marks:
+        canvas.symbol(kind, x, y, 9 if words else 5, colour)
     canvas.height = inset_top + INSET_HEIGHT + 2 * LABEL_ROW + 16
 
     canvas.save(path)
@@ -685,7 +701,9 @@ def draw_legend(canvas, top, unit_colours, unit_names, units, straight):
     entries.append(("diamond", CORE_SPINE, "root mux"))
     entries.append(("triangle", CORE_SPINE, "hub driver"))
     entries.append(("square", GATE, "region gate"))
-    entries.append(("circle", BRANCH, "branch driver"))
+    entries.append(("square", COPY, "gate copy (inset)"))
+    entries.append(("circle", BRANCH, "branch driver (inset)"))
+    entries.append(("circle", ROOT, "group tree root, named by group"))
     column_width = max(text_width(words) for _, _, words in entries) + 70
     columns = max(1, (canvas.width - 2 * SIDE) // column_width)
     rows = math.ceil(len(entries) / columns)
