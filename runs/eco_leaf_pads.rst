@@ -48,3 +48,6 @@ make_signoff_026a4ba (-0.18 to +2.19 ps); this trial did not run it.
 
 Not taken in release 1.0, whose sign-off ran before this trial. Taking it needs the whole sign-off again; the next
 full run is the place for it, with a floor that follows the skew bound at SS.
+
+Taken into flow/eco.tcl at commit b353bfe, with the floor at 75 ps below the domain's latest sink (5 ps inside the
+skew limit of 80 ps at SS) and the pads after the clock-driver mend; run make_signoff_b353bfe is its first whole run.
