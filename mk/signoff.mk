@@ -44,6 +44,7 @@ path-excerpt:
 	python3 flow/path_excerpt.py $(SIGNOFF_OUT)/timing $(EXCERPT)
 
 signoff-command: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+	mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/erquy_dpe.log; \
 	exit $${PIPESTATUS[0]}
 
