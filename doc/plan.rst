@@ -141,6 +141,8 @@ sink                                 321.9 ps              332.4 ps             
 
 The spine is the largest line. A BUFx16f every 150 um and the root buffer at its end take about 0.47 ps per um at SS with the wires estimated on M5; at three times the minimum width the spine's M6 and M7 wires have about a fifth of the estimate's resistance per um, so the routed spine should come out faster than this. Every group is padded to the latest group's mean, so the sinks of the near groups, not the far ones, end latest.
 
+Routed in run ``make_signoff_b353bfe``, the core's sinks arrive at 270.2 to 339.1 ps at SS (skew 68.9 ps), 215.2 to 274.1 ps at TT and 186.1 to 243.0 ps at FF, and the fab's at 227.4 to 268.6 ps at SS; the port registers lie within 20.1 ps of their domain's mean and the 29 gate clock pins within 8.7 ps. The latest sinks are those of the always-on south group, which one pad of about 24 ps took past the others. The early end moved 21 ps from the tree stage, at the transmit column's groups, whose spines the router laid on the wide M6 and M7 wires. Release 1.0 had 398.7 ps and 109.0 ps of skew at SS (run ``make_signoff_026a4ba``).
+
 A regional enable is ``not gating allowed OR reset OR wake OR busy``, computed one cycle ahead and registered on the always-on branch next to its gate. The register's output is the enable of the gate's latch, so the region gets an edge at the end of exactly those cycles in which the register is 1. Wake terms are always-on flags: the transmit FIFO's synchronized non-empty flag and a pending transmit descriptor for transmit, the rx_axis skid buffer for receive, the receive enable for reorder, and the receive and reorder enables for merge. Busy is the OR of the region's own valid flops, which hold their value while the clock is stopped, so a region never stops with work inside it. A handshake into a gated region counts only in a cycle in which its enable register is 1.
 
 The synchronized core reset opens every gate, so a synchronous reset reaches every flop. The synchronized fab reset opens transmit and merge, whose FIFO sides must clear their pointers while the fab side is reset, and holds them open until the clearing is done.
