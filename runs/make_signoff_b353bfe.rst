@@ -96,9 +96,16 @@ the port registers came nearer the mean; it stays the largest, since an input's 
 leaves every input path a register's hold time plus the margin to cover (rx_axis_tdata 1,318, m_axi_rdata 1,010,
 cmd_data 726, ring_in_data 454 buffers).
 
-Not a release: DRC fails, and the slews check is open. Release 1.0 stays the release. Not run on this database: the
-views trial (its fixed trial script is at c9e2c65 and was not run here), ``signoff run --release``, and CI at the
-run's commit (CI passed on a clean clone of commit 2cc15b3 with an empty HOME, 17:40 to 17:58).
+Views trial: ``make views-trial NUM_CORES=4`` in the same clone at commit e58e578 (21:03 to 21:13), on the views
+that this run wrote with the corrected Liberty models. TRIAL PASS in both modes at SS, TT and FF: the model reads no
+data port more than 1.2 ps better than the netlist with its SPEF (hold at ring_out_data[31], SS), setup is
+pessimistic at every data port (-0.5 to -0.9 ps at worst) and at the reset pins (-5.6 to -8.0 ps), and every input
+edge is within the stated max_transition (51.4, 32.8 and 23.1 ps against 60, 40 and 30). The worst netlist port hold
+is +2.3 ps (shift FF) and +2.7 ps (func FF), at ring_out_data[31].
+
+Not a release: DRC fails, and the slews check is open. Release 1.0 stays the release. Not run on this database:
+``signoff run --release``, and CI at the run's commit (CI passed on clean clones of commits 2cc15b3 and e58e578
+with an empty HOME).
 
 Files from this run: runs/make_signoff_b353bfe_layout.png (``make picture``; group tree roots named),
 runs/trunk_report_make_signoff_b353bfe.txt (``make trunk-report``), runs/make_signoff_b353bfe_paths.txt (``make

@@ -53,3 +53,4 @@ views_trial_026a4ba_check,2026-12-26,0d592c2,views,,,,,,,,,make views-trial with
 views_trial_model_fix,2026-12-26,0d592c2,views,,,,,,,,,make views (Liberty rebuilt at d95786d with derated port figures; early clock-to-output arcs; reset arcs without latency; input setup at 60/40/30 ps slew at SS/TT/FF) then make views-trial on the final database of make_signoff_026a4ba: TRIAL PASS; worst optimism 2.2 ps hold at m_axi_wdata[92] (SS); setup pessimistic at every data port (-0.5 ps at worst) and at the reset pins (-5.6 to -8.0 ps)
 cts_groups,2026-12-26,a9f80fe,cts,-0.8,,,8.0,,,,,tree-stage trials of the branch-group structure on the repair.odb of make_signoff_026a4ba (SS estimate): final flow core sinks 291.1 to 332.4 ps (skew 41.3) before hold repair; after hold repair core 330.3 ps / 41.3 ps at SS 261.9 / 37.5 at TT 228.8 / 38.9 at FF; fab 269.4 / 33.6 at SS; port registers within 19.2 ps; gate spread 2.9 ps; 8414 hold buffers at the tree stage (10736 in make_signoff_026a4ba)
 make_signoff_b353bfe,2026-12-26,b353bfe,signoff,32.3,,0,2.8,0,2,14467,96012,clean clone of b353bfe (own checks at c9e2c65) make signoff SIGNOFF_FLAGS=--record: SIGNOFF FAIL 27 passed and drc failed on 2 markers of V1.S.2 (default draw; 4 in the draw of --seed 2); trunk PASS at SS TT FF (core 339.1 ps and 68.9 ps skew at SS; fab 268.6 and 41.2; port registers 20.1 and 18.2 ps; gate spread 8.7 ps); slews OPEN 93 of 21548 clock-tree pins over 60 ps at TT (worst 126.9 ps); power 135.17 mW; idle 8.2%; IR 2.58%; global-route overflow 0; 918310 vias; hold buffers 8414 + 1964
+views_trial_make_signoff_b353bfe,2026-12-26,e58e578,views,,,,,,,,,make views-trial on the views of make_signoff_b353bfe (corrected Liberty models): TRIAL PASS in func and shift at SS TT FF; model at most 1.2 ps optimistic (hold ring_out_data[31] SS); setup pessimistic (-0.5 to -0.9 ps); reset pins -5.6 to -8.0 ps; input edges 51.4/32.8/23.1 ps within 60/40/30; worst netlist port hold +2.3 ps shift FF

@@ -44,7 +44,7 @@ From run `make_signoff_b353bfe`, the whole flow at the current clock structure, 
 
 - DRC (`signoff/pending`, `erquy_dpe:drc:rule/V1.S.2`): 2 markers of V1 corner-to-corner spacing with M2 end caps in run `make_signoff_b353bfe`'s default draw, 4 in the draw of `--seed 2`; the detailed router reports none. The next step is a scripted ECO that reroutes the nets at the markers on the routed database.
 - Clock-tree slews (own check `slews`, pending): 93 pins over 60 ps at TT in func (94 in shift), worst 126.9 ps; sibling leaf-split buffers fed over long wires, gate copies under them, and the scan clock's wire to the fab root mux (107.9 ps, shift). The ECO upsizes a driver one step, which a long wire's resistance defeats. Release 1.0 had 293 over.
-- Release 1.1 waits for both items above; the Liberty models that `make views` now writes (within 5 ps of the netlist or pessimistic, run `views_trial_model_fix`) are in no release yet, and the views trial was not run on the views of run `make_signoff_b353bfe`.
+- Release 1.1 waits for both items above. The Liberty models that `make views` now writes are in no release yet; on the views of run `make_signoff_b353bfe` the views trial passes, with the model at most 1.2 ps optimistic at any data port and pessimistic at the reset pins (run `make_signoff_b353bfe`, views trial; on release 1.0's database, run `views_trial_model_fix`).
 - The latest core sinks belong to a group that one pad took about 24 ps past the others (on_south, 318.9 to 339.1 ps at SS); a finer pad would lower the insertion.
 - Hold buffers at ports (3,893) sit mostly on inputs whose minimum delay is 0 ps from the domain's mean arrival; the functional class (2,752) was not traced path by path.
 - The rtl check rests 177 of 58,030 compare points on random simulation, and compares with scan_en and scan_mode at 0.
