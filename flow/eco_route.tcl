@@ -10,8 +10,13 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # DETAILED ROUTE
+# Under the V1 guard of flow/v1_guard.tcl: in run make_signoff_b353bfe, the router's vias on the M1 of 13 clock gates'
+# clock pins stood 18.4 to 20.6 nm from the gates' own V1 cuts, and the rule deck marked those in its draw (V1.S.2).
+source [file join [file dirname [info script]] v1_guard.tcl]
 read_guides $flow_dir/eco.guide
+v1_guard_add
 detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+v1_guard_remove
 check_antennas
 global_connect
 flow_check_supplies

@@ -68,7 +68,7 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/groute.stamp FORCE
 	$(call flow_stamp,flow/droute.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.stamp FORCE
-	$(call flow_stamp,flow/eco.tcl flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
+	$(call flow_stamp,flow/eco.tcl flow/eco_route.tcl flow/v1_guard.tcl flow/v1_cuts.py $(FLOW_COMMON) $(FLOW_SDC),$<)
 
 # The ECO's routed database and its extraction are hashed themselves, as the final stage hashes the swap's.
 $(FLOW_DIR)/swap.stamp: $(FLOW_DIR)/eco.odb FORCE
@@ -122,6 +122,8 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/groute.odb
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp | $(FLOW_DIR)/route.odb
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/eco_route.log flow/eco_route.tcl
+	openroad -python -no_splash -exit flow/v1_cuts.py $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco_v1_cuts.txt \
+	  || { mv $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco_v1_failed.odb; exit 1; }
 
 $(FLOW_DIR)/swap.odb: $(FLOW_DIR)/swap.stamp
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/swap.log flow/eco_swap.tcl
