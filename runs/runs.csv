@@ -57,4 +57,5 @@ views_trial_make_signoff_b353bfe,2026-12-26,e58e578,views,,,,,,,,,make views-tri
 v1_guard_crop,2026-12-26,498a14d,route,,,,,,0,,,a 40 x 32 um window of the ECO placement of make_signoff_b353bfe routed alone (global and detailed route): 5 router V1 cuts within 23 nm corner to corner of an ICGx6p67DC's own V1 cut without the V1 guard and 0 with it; 0 router violations in both; flow/v1_cuts.py exits 1 on the final database of make_signoff_b353bfe (13 cuts) and 2 on a database without routed vias
 make_signoff_498a14d,2026-12-26,498a14d,signoff,32.5,,0,2.4,0,0,14467,96012,clean8 clone (stages to the first detailed route kept from make_signoff_b353bfe by content stamps) make signoff SIGNOFF_FLAGS=--record from the ECO: ECO route 0 violations; v1_cuts 0 of 234713; SIGNOFF FAIL 27 passed; drc failed only on the stale pending row of V1.S.2; signoff --only drc --seed 2 on its GDS PASS
 make_signoff_855f394,2026-12-26,855f394,signoff,32.5,,0,2.4,0,0,14467,96012,same clone and build; the V1.S.2 row out of signoff/pending; make signoff SIGNOFF_FLAGS=--record on the database of make_signoff_498a14d: SIGNOFF PASS 28 passed; trunk PASS (core 339.1 ps and 68.9 ps skew at SS; fab 268.3 and 40.8; port registers 20.3 and 18.3 ps; gate spread 8.7 ps); slews OPEN 93 of 21548 over 60 ps at TT (worst 126.9 ps); power 135.18 mW; idle 8.2%; IR 2.58%; overflow 0; 918476 vias; hold buffers 8414 + 1964
-spine_layer_trial,2026-12-27,855f394,groute,,,,,,,,,global route of the cts database of make_signoff_b353bfe; then the 50 spine nets marked for an incremental global route with the clock layers set to M6-M7: no route changed (guides identical); spine-load slews at SS on the global routes up to 108.9 ps (clkbuf_0_clk_merge_south_e_e_e/A)
+spine_layer_trial,2026-12-27,855f394,groute,,,,,,,,,global route of the cts database of make_signoff_b353bfe; then the 50 spine nets marked for an incremental global route with the clock layers set to M6-M7: no route changed (guides identical); spine-load slews on the global routes (worst of the SS and FF corners loaded) up to 108.9 ps (clkbuf_0_clk_merge_south_e_e_e/A)
+views_trial_855f394,2026-12-27,855f394,views,,,,,,,,,make views-trial NUM_CORES=4 on the views of make_signoff_855f394 (release 1.1): TRIAL PASS in func and shift at SS TT FF; model at most 1.2 ps optimistic (hold ring_out_data[31] SS); setup pessimistic (-0.5 to -0.9 ps); reset pins -5.6 to -8.0 ps; input edges 50.9/32.4/22.9 ps within 60/40/30; worst netlist port hold +2.4 ps shift FF (+2.7 func FF); shift scan_clk means 282.0/259.4 ps (core/fab) at SS
