@@ -114,6 +114,13 @@ delay of 0 ps at the mean leaves every input path a register's hold time plus th
 This run is better than release 1.0 on every line of the table, the clock-tree slews included, and misses only the
 slew bound that release 1.0 missed too; runs/release_1.1.rst takes it as release 1.1.
 
+Views trial: ``make views-trial NUM_CORES=4`` in the same clone after the run (run views_trial_855f394): TRIAL PASS in
+both modes at SS, TT and FF; the model reads no port more than 1.2 ps better than the netlist (hold at
+ring_out_data[31], SS), setup is pessimistic at every data port (-0.5 to -0.9 ps) and at the reset pins (-5.6 to -8.0
+ps). The ``make picture`` after the run printed ``swap.stamp changed`` and ran the swap stage again; the cause was not
+traced. Its database hashed the same as before, so the final stage's stamp did not change and no later stage ran;
+the final database that sign-off read kept its time stamp from the run.
+
 Files from this run: runs/make_signoff_855f394_layout.png (``make picture``; group tree roots named),
 runs/trunk_report_make_signoff_855f394.txt (``make trunk-report``), runs/make_signoff_855f394_paths.txt (``make
 path-excerpt``, the three worst setup and hold paths of each mode and corner with their stages), and the global-route
