@@ -39,7 +39,28 @@ against 330.3 ps), with the same estimate from placement (clock wires on M5), wh
 of 335 ps by 0.4 ps. That estimate does not see that the router lays the spines' long segments on M4 and M5 (run
 make_signoff_855f394); the slews above, from the global route, do.
 
+Second round, both with spine_repeat 100: the scan clock's wire from its hub buffer to the fab root mux (147 um) got
+a BUFx16f every spine_repeat um (one here), and the tree builder got ``-distance_between_buffers`` of 80 or 50 um for
+its upper levels (runs/cts_spine_repeat.diff holds both changes; each variant's settings add
+``tree_buffer_distance``).
+
+.. code-block:: text
+
+   distance_between_buffers               none (100 um above)   80 um        50 um
+   clock-net input pins over 87.6 ps      17                    321          139
+   worst pin                              125.0 ps              312.4 ps     268.9 ps
+   core insertion / skew at SS            334.6 / 38.6 ps       418.2 / 178.2 ps   338.0 / 36.7 ps
+   hold buffers at the tree stage         7,691                 10,064       8,553
+   fab root mux scan_clk input            101.5 ps              72.2 ps      64.9 ps
+
+The builder's wire buffers made the upper levels worse, not better: it laid them as BUFx12f segments whose next
+input read up to 312 ps, and at 80 um the receive tree's skew reached 178 ps. That option is dropped. The scan clock's
+repeater took the fab root mux's scan input from 101.5 to 64.9 and 72.2 ps, with 84.3 ps at the repeater's own input,
+both under 87.6 ps at SS.
+
 Not taken into the flow yet: the routed insertion at 150 um came out 8.8 ps above the tree stage's (339.1 against 330.3
 ps), so 100 um would land near 343 ps routed, inside the limit, but only a whole run can show it, and it leaves 17 pins
 over the SS bound that need a bounded wire length on the tree builder's upper levels and a repeater on the scan clock's
-wire. The next whole run should take spine_repeat 100 together with those two changes.
+wire. The next whole run should take spine_repeat 100 and the scan clock's repeater; the always-on group's long levels need
+another way than the builder's wire buffers, for example cutting that group further by place, as the branch groups
+were cut.

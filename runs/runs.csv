@@ -60,4 +60,4 @@ make_signoff_855f394,2026-12-26,855f394,signoff,32.5,,0,2.4,0,0,14467,96012,same
 spine_layer_trial,2026-12-27,855f394,groute,,,,,,,,,global route of the cts database of make_signoff_b353bfe; then the 50 spine nets marked for an incremental global route with the clock layers set to M6-M7: no route changed (guides identical); spine-load slews on the global routes (worst of the SS and FF corners loaded) up to 108.9 ps (clkbuf_0_clk_merge_south_e_e_e/A)
 views_trial_855f394,2026-12-27,855f394,views,,,,,,,,,make views-trial NUM_CORES=4 on the views of make_signoff_855f394 (release 1.1): TRIAL PASS in func and shift at SS TT FF; model at most 1.2 ps optimistic (hold ring_out_data[31] SS); setup pessimistic (-0.5 to -0.9 ps); reset pins -5.6 to -8.0 ps; input edges 50.9/32.4/22.9 ps within 60/40/30; worst netlist port hold +2.4 ps shift FF (+2.7 func FF); shift scan_clk means 282.0/259.4 ps (core/fab) at SS
 release_1.1,2026-12-27,855f394,release,32.5,,0,2.4,0,0,14467,96012,signoff run --release -j 8 in the clone and build of make_signoff_855f394: SIGNOFF PASS 29 passed (record 19 of 19); .ci/run on a clean clone of 855f394 with an empty HOME exit 0 (01:07 to 01:24)
-cts_spine_repeat,2026-12-27,855f394,cts,1.8,,,8.0,,,,,clock stages of 855f394 from the repair database of make_signoff_b353bfe with spine_repeat 100 and 75 um (release 1.1: 150); global route as flow/groute.tcl and slews of every clock-net input pin from its parasitics (worse of SS and FF): pins over 87.6 ps 74 (150 um) 17 (100) 30 (75); trunk at SS with placement estimate: core insertion 330.3 / 334.6 / 358.4 ps; skew 41.3 / 38.6 / 59.8; port registers 16.9 / 20.8 / 26.4 ps; hold buffers 8414 / 7691 / 8130; not routed; 100 um proposed for the next whole run
+cts_spine_repeat,2026-12-27,855f394,cts,1.8,,,8.0,,,,,clock stages of 855f394 from the repair database of make_signoff_b353bfe with spine_repeat 100 and 75 um (release 1.1: 150); global route as flow/groute.tcl and slews of every clock-net input pin from its parasitics (worse of SS and FF): pins over 87.6 ps 74 (150 um) 17 (100) 30 (75); trunk at SS with placement estimate: core insertion 330.3 / 334.6 / 358.4 ps; skew 41.3 / 38.6 / 59.8; port registers 16.9 / 20.8 / 26.4 ps; hold buffers 8414 / 7691 / 8130; not routed; 100 um proposed for the next whole run; second round with spine_repeat 100: a scan clock repeater took the fab root mux scan input from 101.5 to 64.9 ps; -distance_between_buffers 80 and 50 um gave 321 and 139 pins over 87.6 ps (worst 312.4 ps; core skew 178.2 ps at 80), dropped

@@ -40,7 +40,7 @@ From run `make_signoff_855f394`, the sign-off run of release 1.1, unless another
 
 ## Open items
 
-- Clock-tree slews (own check `slews`, pending): 93 pins over 60 ps at TT in func (94 in shift), worst 126.9 ps. The spine segments of 100 to 140 um between a branch driver, its repeaters and the group's tree root are routed on M4 and M5 rather than on the spine rule's wide M6 and M7 (63 to 112 ps at their loads); the always-on groups' tree levels drive 8 to 12 loads over 67 to 224 um (70 to 127 ps); the scan clock's wire reaches the fab root mux at 107.9 ps in shift. The ECO's one-step upsizing cannot mend a long wire, and an incremental global route with the clock layers set to M6 and M7 moved no spine (run `spine_layer_trial`). A repeater every 100 um instead of 150 took the pins over 87.6 ps on the global routes of the tree stage from 74 to 17, with the core's latest sink at 334.6 ps at the tree stage (run `cts_spine_repeat`, not routed); the 17 left sit under the always-on group's long tree levels, the leaf splits and the scan clock's wire to the fab root mux. The next whole run takes that spacing with a bounded wire length on the tree builder's upper levels and a repeater on the scan clock's wire; each changes the tree stage and every stage after it.
+- Clock-tree slews (own check `slews`, pending): 93 pins over 60 ps at TT in func (94 in shift), worst 126.9 ps. The spine segments of 100 to 140 um between a branch driver, its repeaters and the group's tree root are routed on M4 and M5 rather than on the spine rule's wide M6 and M7 (63 to 112 ps at their loads); the always-on groups' tree levels drive 8 to 12 loads over 67 to 224 um (70 to 127 ps); the scan clock's wire reaches the fab root mux at 107.9 ps in shift. The ECO's one-step upsizing cannot mend a long wire, and an incremental global route with the clock layers set to M6 and M7 moved no spine (run `spine_layer_trial`). A repeater every 100 um instead of 150 took the pins over 87.6 ps on the global routes of the tree stage from 74 to 17, with the core's latest sink at 334.6 ps at the tree stage (run `cts_spine_repeat`, not routed); the 17 left sit under the always-on group's long tree levels, the leaf splits and the scan clock's wire to the fab root mux. A repeater on the scan clock's wire took the mux input from 101.5 to 64.9 ps there; the tree builder's own wire buffers (`-distance_between_buffers`) made the upper levels far worse (139 and 321 pins over). The next whole run takes the 100 um spacing and the scan clock's repeater (runs/cts_spine_repeat.diff), and the always-on group needs cutting further by place; each changes the tree stage and every stage after it.
 - The latest core sinks belong to a group that one pad took about 24 ps past the others (on_south, 318.9 to 339.1 ps at SS); a finer pad would lower the insertion.
 - Hold buffers at ports (3,893) sit mostly on inputs whose minimum delay is 0 ps from the domain's mean arrival; the functional class (2,752) was not traced path by path.
 - The rtl check rests 177 of 58,030 compare points on random simulation, and compares with scan_en and scan_mode at 0.
