@@ -60,7 +60,7 @@ both under 87.6 ps at SS.
 
 Not taken into the flow yet: the routed insertion at 150 um came out 8.8 ps above the tree stage's (339.1 against 330.3
 ps), so 100 um would land near 343 ps routed, inside the limit, but only a whole run can show it, and it leaves 17 pins
-over the SS bound that need a bounded wire length on the tree builder's upper levels and a repeater on the scan clock's
+over the SS bound that need shorter upper levels in the always-on group and a repeater on the scan clock's
 wire. The next whole run should take spine_repeat 100 and the scan clock's repeater; the always-on group's long levels need
 another way than the builder's wire buffers, for example cutting that group further by place, as the branch groups
 were cut.
