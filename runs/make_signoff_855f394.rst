@@ -111,8 +111,10 @@ run make_signoff_b353bfe, whose ECO this run repeats. The port class stays the l
 delay of 0 ps at the mean leaves every input path a register's hold time plus the margin to cover (rx_axis_tdata
 1,318, m_axi_rdata 1,010, cmd_data 726, ring_in_data 454 buffers).
 
-This run is better than release 1.0 on every line of the table, the clock-tree slews included, and misses only the
-slew bound that release 1.0 missed too; runs/release_1.1.rst takes it as release 1.1.
+This run is better than release 1.0 on every line of the table, the clock-tree slews included, but two that stay
+inside their bounds: the gate clock pins' spread (8.7 ps over 29 gates against 0.9 ps over 5, bound 20 ps) and the
+ECO's share of the hold buffers (1,964 against 1,206, of 10,378 against 11,942 in all). It misses only the slew bound
+that release 1.0 missed too; runs/release_1.1.rst takes it as release 1.1.
 
 Views trial: ``make views-trial NUM_CORES=4`` in the same clone after the run (run views_trial_855f394): TRIAL PASS in
 both modes at SS, TT and FF; the model reads no port more than 1.2 ps better than the netlist (hold at

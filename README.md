@@ -36,7 +36,7 @@ From run `make_signoff_855f394`, the sign-off run of release 1.1, unless another
 
 ## Status
 
-**Release 1.1 is the signed-off release: commit 855f394**, from run `make_signoff_855f394` (SIGNOFF PASS, 28 groups; `signoff run --release` 29); `runs/release_1.1.rst` records its release run and CI. Its clock structure cuts each region's sinks into groups by place, each behind a copy of the region's gate on the hub net, with every register one clock gate below a tree that is built from its group's centre and reached by a repeated spine (`doc/plan.rst`, Clocking). It meets the trunk at SS, TT and FF (core 339.1 ps and 68.9 ps of skew at SS against 350 and 80; port registers within 20.3 ps of their mean) and misses the bound on every clock-tree pin's slew (93 pins over 60 ps at TT). Release 1.0 (commit 026a4ba, run `make_signoff_026a4ba`) missed the trunk and had 293 such pins; 1.1 is better or equal on every figure of the comparison in `runs/make_signoff_855f394.rst`. RTL frozen at commit 8f33cb5; the outline is fixed at 335.988 x 169.02 um.
+**Release 1.1 is the signed-off release: commit 855f394**, from run `make_signoff_855f394` (SIGNOFF PASS, 28 groups; `signoff run --release` 29); `runs/release_1.1.rst` records its release run and CI. Its clock structure cuts each region's sinks into groups by place, each behind a copy of the region's gate on the hub net, with every register one clock gate below a tree that is built from its group's centre and reached by a repeated spine (`doc/plan.rst`, Clocking). It meets the trunk at SS, TT and FF (core 339.1 ps and 68.9 ps of skew at SS against 350 and 80; port registers within 20.3 ps of their mean) and misses the bound on every clock-tree pin's slew (93 pins over 60 ps at TT). Release 1.0 (commit 026a4ba, run `make_signoff_026a4ba`) missed the trunk and had 293 such pins; 1.1 is better or equal on every figure of the comparison in `runs/make_signoff_855f394.rst` but two, both inside their bounds: the 29 gate clock pins spread 8.7 ps at SS (1.0: 0.9 ps over 5 gates; bound 20 ps), and the ECO adds 1,964 hold buffers (1,206) of 10,378 in all (11,942). RTL frozen at commit 8f33cb5; the outline is fixed at 335.988 x 169.02 um.
 
 ## Open items
 
