@@ -32,6 +32,10 @@ What changed from release 1.0, with the figures of both in runs/make_signoff_855
 - Setup +32.5 ps (16.5), hold +2.4 ps (2.2), 10,378 hold buffers (11,942), 135.18 mW (136.32), idle 8.2% (9.0%),
   global-route overflow 0 (1 gcell), 918,476 vias (931,069); static IR drop 2.58% in both.
 
+Two figures are not better than release 1.0's, both inside their bounds: the gate clock pins on the hub net spread
+8.7 ps at SS over 29 gates and copies (0.9 ps over 5 gates; bound 20 ps), and the ECO adds 1,964 hold buffers (1,206)
+of 10,378 in all (11,942). The release goes out since the trunk is met and every other figure is better or equal.
+
 Open at the release, as the project's own item (signoff/pending, README):
 
 - Clock-tree slews: 93 pins over 60 ps at TT in func and 94 in shift (worst 126.9 ps at a tree buffer's input, 41
