@@ -198,27 +198,6 @@ foreach inst [$block getInsts] {
 }
 puts "fine-grained gates moved to their first group: $moved"
 puts "fine-grained gate copies: $cloned"
-# A point inside a macro, or within 3 um of one, moves to the nearest point outside.
-proc outside_macros {x y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set margin [expr {round(3.0 * $dbu)}]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x_low [expr {[$box xMin] - $margin}]
-    set x_high [expr {[$box xMax] + $margin}]
-    set y_low [expr {[$box yMin] - $margin}]
-    set y_high [expr {[$box yMax] + $margin}]
-    if {$x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} continue
-    set moves [list \
-      [list [expr {$x - $x_low}] $x_low $y] \
-      [list [expr {$x_high - $x}] $x_high $y] \
-      [list [expr {$y - $y_low}] $x $y_low] \
-      [list [expr {$y_high - $y}] $x $y_high]]
-    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
-  }
-  return [list $x $y]
-}
 
 # LEAF GATES
 # Registers that no fine-grained gate drives hang on gates of their own with the enable tied high, cut into groups as
@@ -329,8 +308,8 @@ puts "fine-grained gates resized to drive their registers: $sized"
 # A branch whose sinks lie apart is cut by place into the north strip, the south band and the middle west and east of
 # the hub, and each group gets its own copy of the region's gate on the hub net. A group smaller than group_minimum
 # registers joins the nearest. One whose reach (hub to the centre of its box, then half the box's perimeter) is over
-# group_reach um is cut at its median across the wider side, so that the repeated wire from the hub, not the tree,
-# covers the distance to the far sinks. One tree for the always-on branch, rooted at its sinks' centre over the macro
+# group_reach um, or that holds more than group_maximum registers, is cut at its median across the wider side, so that
+# the repeated wire from the hub, not the tree, covers the distance to the far sinks. One tree for the always-on branch, rooted at its sinks' centre over the macro
 # row, sent a synchronizer's clock 430 um from the hub (runs/clock_trace_make_signoff_234d5bd.txt).
 set core_box [$block getCoreArea]
 set south_edge [expr {[$core_box yMin] + [lindex $group_bands 0] * [$core_box dy]}]
@@ -352,7 +331,7 @@ proc group_weight {terms} {
   return $weight
 }
 proc cut_group {name terms hub_x hub_y} {
-  if {[group_reach $terms $hub_x $hub_y] <= $::group_reach || [group_weight $terms] < 2 * $::group_minimum} {
+  if {([group_reach $terms $hub_x $hub_y] <= $::group_reach && [group_weight $terms] <= $::group_maximum) || [group_weight $terms] < 2 * $::group_minimum} {
     return [list $name $terms]
   }
   lassign [term_box $terms] x0 y0 x1 y1
@@ -628,6 +607,35 @@ foreach net $tap_nets {
   puts [format "spine %s: %.0f um to the tree root, %d repeaters" $name [expr {$length / double($dbu)}] $count]
 }
 puts "spine repeaters: $repeaters"
+
+# SCAN CLOCK TO THE FAB ROOT MUX
+# scan_clk's buffer stands in the hub at the north edge, and the fab root mux at the south centre: its scan input
+# read 107.9 ps of slew at TT in shift after route (run make_signoff_855f394). The wire gets a repeater every
+# spine_repeat um, as a spine does.
+set scan_pin [[$block findInst u_clock_ctrl.u_mux_fab.u_mux] findITerm B1]
+set scan_driver [[$scan_pin getNet] getFirstOutput]
+lassign [[$scan_driver getInst] getLocation] x0 y0
+lassign [[$scan_pin getInst] getLocation] x1 y1
+set down [expr {abs($y1 - $y0)}]
+set length [expr {$down + abs($x1 - $x0)}]
+set count [expr {int(ceil($length / ($spine_repeat * $dbu))) - 1}]
+set next $scan_pin
+for {set index $count} {$index >= 1} {incr index -1} {
+  set distance [expr {$index * $length / double($count + 1)}]
+  if {$distance <= $down} {
+    set x $x0
+    set y [expr {round($y0 + ($y1 >= $y0 ? 1 : -1) * $distance)}]
+  } else {
+    set x [expr {round($x0 + ($x1 >= $x0 ? 1 : -1) * ($distance - $down))}]
+    set y $y1
+  }
+  lassign [outside_macros $x $y] x y
+  insert_buffer -load_pins [list "[[$next getInst] getName]/[[$next getMTerm] getName]"] -buffer_cell $trunk_buffer \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_scan_fab_repeater_$index -net_name clock_scan_fab_net_$index
+  set next [[[[$next getNet] getFirstOutput] getInst] findITerm A]
+}
+puts [format "scan clock to the fab root mux: %.0f um, %d repeaters" [expr {$length / double($dbu)}] $count]
 
 # SPINES
 # The branch roots, the repeated wire and the tree's root and first level below it carry three times the width and

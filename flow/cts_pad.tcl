@@ -113,6 +113,57 @@ foreach net [$block getNets] {
   puts [format "leaf split: %s (%d registers, worst slew %.0f ps) into %d groups" [$driver_inst getName] [llength $terms] $worst [llength $groups]]
 }
 puts "leaf splits: $split_nets nets, $leaf_splits buffers"
+
+# DRIVER CENTRING
+# The tree builder places each buffer where its topology's branch point falls, which need not be among the loads that
+# it was given, and a leaf split adds loads to its leaf's input net wherever the registers lie. On the tree stage of
+# run cts_spine_repeat a BUFx12f of the always-on group stood at the die's north edge, 80 um east of its eleven loads,
+# and its farthest load read 125 ps of slew at SS on the global routes. A tree buffer whose farthest load lies more
+# than centre_reach um away, and would lie at least centre_gain um nearer from the centre of its loads' box, moves to
+# that centre (outside the macros). Moving a buffer changes its parent's net, so the pass repeats up to centre_rounds
+# times.
+proc load_reach {net x y} {
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] lx ly
+    set reach [expr {max($reach, abs($lx - $x) + abs($ly - $y))}]
+  }
+  return $reach
+}
+set centred 0
+for {set round 0} {$round < $centre_rounds} {incr round} {
+  set moved_now 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+    if {![regexp {^(clkbuf_|clock_leaf_split_)} [$driver_inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    lassign [outside_macros [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]] centre_x centre_y
+    lassign [$driver_inst getLocation] x y
+    set reach_now [expr {[load_reach $net $x $y] / double($dbu)}]
+    set reach_centre [expr {[load_reach $net $centre_x $centre_y] / double($dbu)}]
+    if {$reach_now <= $centre_reach || $reach_now - $reach_centre < $centre_gain} continue
+    $driver_inst setLocation $centre_x $centre_y
+    $driver_inst setPlacementStatus PLACED
+    incr moved_now
+    puts [format "centred %s: farthest load %.0f um, now %.0f um" [$driver_inst getName] $reach_now $reach_centre]
+  }
+  incr centred $moved_now
+  if {!$moved_now} break
+}
+puts "tree buffers centred: $centred"
 estimate_parasitics -placement
 
 # The target is the latest group's mean before any pad, so that a pad's overshoot never raises it.

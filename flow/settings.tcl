@@ -90,6 +90,11 @@ set leaf_split_slew 55.0
 set leaf_split_group 8
 set leaf_split_span 20.0
 set leaf_split_buffer BUFx4f_ASAP7_75t_SL
+# A tree buffer whose farthest load lies over centre_reach um away moves to the centre of its loads' box if that brings
+# the farthest at least centre_gain um nearer; up to centre_rounds passes (run cts_slew_groups).
+set centre_reach 60.0
+set centre_gain 15.0
+set centre_rounds 3
 # Leaf drivers whose registers arrive more than late_tolerance ps after the domain's mean move to an earlier net of their branch within late_radius um.
 set late_tolerance 25.0
 set late_radius 60.0
@@ -105,15 +110,20 @@ set macro_gate_master ICGx8DC_ASAP7_75t_SL
 set leaf_gate_tie TIEHIx1_ASAP7_75t_L
 # Branch groups: the south band lies below the first fraction of the core's height and the north strip above the
 # second. Groups of fewer registers than group_minimum join the nearest; one that reaches further than group_reach um
-# from the hub is cut.
+# from the hub, or holds more than group_maximum registers, is cut. The always-on branch's north group held 3,305
+# registers across the whole north strip, and its tree's upper levels drove 8 to 12 loads over up to 224 um; cut in
+# two, the clock-net pins over 80 ps at SS on the tree stage's global routes fell from 23 to 9 (run cts_slew_groups).
 set group_bands {0.28 0.84}
 set group_minimum 100
 set group_reach 250.0
-# Each leaf buffer drives at most sink_cluster_size gates. A repeater every spine_repeat um: at 100 um the farthest
-# groups' means came 15 to 20 ps later at the tree stage (run cts_groups).
+set group_maximum 2000
+# Each leaf buffer drives at most sink_cluster_size gates. A repeater every spine_repeat um: with 150 um the routed
+# spine segments read up to 112 ps of slew at TT (run make_signoff_855f394); with 100 um the clock-net pins over
+# 87.6 ps on the tree stage's global routes fell from 74 to 17 and the core's latest sink stood at 334.6 ps, while
+# 75 um took it to 358.4 ps (run cts_spine_repeat).
 set sink_cluster_size 6
 set sink_cluster_diameter 20.0
-set spine_repeat 150.0
+set spine_repeat 100.0
 set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # TEST-ENABLE TREE

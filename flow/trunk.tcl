@@ -156,3 +156,25 @@ proc trunk_port_registers {ports} {
   }
   return [lsort -unique $registers]
 }
+
+# A point inside a macro, or within 3 um of one, moves to the nearest point outside.
+proc outside_macros {x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin [expr {round(3.0 * $dbu)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x_low [expr {[$box xMin] - $margin}]
+    set x_high [expr {[$box xMax] + $margin}]
+    set y_low [expr {[$box yMin] - $margin}]
+    set y_high [expr {[$box yMax] + $margin}]
+    if {$x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} continue
+    set moves [list \
+      [list [expr {$x - $x_low}] $x_low $y] \
+      [list [expr {$x_high - $x}] $x_high $y] \
+      [list [expr {$y - $y_low}] $x $y_low] \
+      [list [expr {$y_high - $y}] $x $y_high]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
