@@ -608,35 +608,6 @@ foreach net $tap_nets {
 }
 puts "spine repeaters: $repeaters"
 
-# SCAN CLOCK TO THE FAB ROOT MUX
-# scan_clk's buffer stands in the hub at the north edge, and the fab root mux at the south centre: its scan input
-# read 107.9 ps of slew at TT in shift after route (run make_signoff_855f394). The wire gets a repeater every
-# spine_repeat um, as a spine does.
-set scan_pin [[$block findInst u_clock_ctrl.u_mux_fab.u_mux] findITerm B1]
-set scan_driver [[$scan_pin getNet] getFirstOutput]
-lassign [[$scan_driver getInst] getLocation] x0 y0
-lassign [[$scan_pin getInst] getLocation] x1 y1
-set down [expr {abs($y1 - $y0)}]
-set length [expr {$down + abs($x1 - $x0)}]
-set count [expr {int(ceil($length / ($spine_repeat * $dbu))) - 1}]
-set next $scan_pin
-for {set index $count} {$index >= 1} {incr index -1} {
-  set distance [expr {$index * $length / double($count + 1)}]
-  if {$distance <= $down} {
-    set x $x0
-    set y [expr {round($y0 + ($y1 >= $y0 ? 1 : -1) * $distance)}]
-  } else {
-    set x [expr {round($x0 + ($x1 >= $x0 ? 1 : -1) * ($distance - $down))}]
-    set y $y1
-  }
-  lassign [outside_macros $x $y] x y
-  insert_buffer -load_pins [list "[[$next getInst] getName]/[[$next getMTerm] getName]"] -buffer_cell $trunk_buffer \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clock_scan_fab_repeater_$index -net_name clock_scan_fab_net_$index
-  set next [[[[$next getNet] getFirstOutput] getInst] findITerm A]
-}
-puts [format "scan clock to the fab root mux: %.0f um, %d repeaters" [expr {$length / double($dbu)}] $count]
-
 # SPINES
 # The branch roots, the repeated wire and the tree's root and first level below it carry three times the width and
 # twice the spacing on M6 and M7. On M4 and M5, which allow only rectangles, wide wires' joins broke that rule 74 times
