@@ -61,3 +61,4 @@ spine_layer_trial,2026-12-27,855f394,groute,,,,,,,,,global route of the cts data
 views_trial_855f394,2026-12-27,855f394,views,,,,,,,,,make views-trial NUM_CORES=4 on the views of make_signoff_855f394 (release 1.1): TRIAL PASS in func and shift at SS TT FF; model at most 1.2 ps optimistic (hold ring_out_data[31] SS); setup pessimistic (-0.5 to -0.9 ps); reset pins -5.6 to -8.0 ps; input edges 50.9/32.4/22.9 ps within 60/40/30; worst netlist port hold +2.4 ps shift FF (+2.7 func FF); shift scan_clk means 282.0/259.4 ps (core/fab) at SS
 release_1.1,2026-12-27,855f394,release,32.5,,0,2.4,0,0,14467,96012,signoff run --release -j 8 in the clone and build of make_signoff_855f394: SIGNOFF PASS 29 passed (record 19 of 19); .ci/run on a clean clone of 855f394 with an empty HOME exit 0 (01:07 to 01:24)
 cts_spine_repeat,2026-12-27,855f394,cts,1.8,,,8.0,,,,,clock stages of 855f394 from the repair database of make_signoff_b353bfe with spine_repeat 100 and 75 um (release 1.1: 150); global route as flow/groute.tcl and slews of every clock-net input pin from its parasitics (worse of SS and FF): pins over 87.6 ps 74 (150 um) 17 (100) 30 (75); trunk at SS with placement estimate: core insertion 330.3 / 334.6 / 358.4 ps; skew 41.3 / 38.6 / 59.8; port registers 16.9 / 20.8 / 26.4 ps; hold buffers 8414 / 7691 / 8130; not routed; 100 um proposed for the next whole run; second round with spine_repeat 100: a scan clock repeater took the fab root mux scan input from 101.5 to 64.9 ps; -distance_between_buffers 80 and 50 um gave 321 and 139 pins over 87.6 ps (worst 312.4 ps; core skew 178.2 ps at 80), dropped
+cts_slew_groups,2026-12-27,0cd021c,cts,1.9,,,8.8,,,,,clock stages from the repair database of make_signoff_b353bfe with spine_repeat 100 and a scan clock repeater; v1 none / v2 tree buffers centred (centre_reach 60) / v3 centred and groups over 2000 registers cut; global route as flow/groute.tcl and clock-net input pin slews (worse of SS and FF): over 80 ps 23 / 26 / 9; over 87.6 ps 16 / 20 / 5; core insertion 334.6 / 341.4 / 332.9 ps; skew 38.6 / 44.1 / 33.8; port registers 20.8 / 21.2 / 12.6 ps; the scan repeater made the fab scan_clk arrival 42 ps later and hold buffers 7691 to 9203; v3 taken without the scan repeater (fd2acf9); not routed
