@@ -95,10 +95,10 @@ As built, the clock stages (flow/cts.tcl, flow/cts_pad.tcl and flow/cts_repair.t
 - One BUFx16f SLVT hub driver beside the root mux drives the hub net, and a BUFx16f beside each gate copy, and beside the fab root mux, drives its group's spine. scan_clk, whose pin stands beside core_clk's, reaches both root muxes through one buffer in the hub. A hub driver for each region instead loaded the root mux with five buffers and brought the gates 17 ps later (run ``cts_groups``).
 - The root muxes (AO22x2) and every clock gate are SLVT: the hub gates and their copies are ICGx4, and each fine-grained gate takes ICGx4, ICGx6p67DC or ICGx8DC for up to 8, 16 or 24 registers. With RVT cells the root mux took 41 ps at SS and one ICGx4 91 ps on the routed tree of run ``make_signoff_f216b99`` (run ``make_signoff_100c90c``).
 - Every register is driven by a clock gate. A fine-grained gate's registers are cut at the median across the wider side of their box until each group has at most 16 registers within a span of 25 um; the gate moves to the centre of the first group and each other group gets a copy at its own centre (run ``cts_split``). Registers that no fine-grained gate drives are cut the same way, and each group gets a leaf gate of its own (ICGx4 to ICGx8DC by count) with its enable tied high by a TIEHI cell beside it. Each SRAM clock pin gets an ICGx8DC beside it, a copy of its fine-grained gate or a leaf gate; an ICGx4 took 75 ps to an SRAM pin. The tree builder then sees only gates, so that gated and ungated registers end at the same depth. Release 1.0 had a separate tree for the ungated registers, whose mean lay 32 to 89 ps below the gated one and was padded up to it.
-- A region's sinks fall into the north strip (above 0.84 of the core height), the south band (below 0.28) and the middle west and east of the hub. A group of fewer than 100 registers joins the group whose centre is nearest. A group whose reach, from the hub to the centre of its box plus half the box's perimeter, is over 250 um is cut at its median across the wider side while it keeps at least 100 registers a side, so that the spine, not the tree, covers the distance to the far corners. The largest group of each region stays on the region's gate, and each other group gets a copy on the hub net. The tree stage of run ``cts_groups`` has 29 core groups, 24 of them on copies.
+- A region's sinks fall into the north strip (above 0.84 of the core height), the south band (below 0.28) and the middle west and east of the hub. A group of fewer than 100 registers joins the group whose centre is nearest. A group whose reach, from the hub to the centre of its box plus half the box's perimeter, is over 250 um, or that holds more than 2,000 registers, is cut at its median across the wider side while it keeps at least 100 registers a side, so that the spine, not the tree, covers the distance to the far corners. The size bound cuts only the always-on branch's north group (3,305 registers across the whole north strip), whose tree's upper levels had driven 8 to 12 loads over up to 224 um; in two halves, the clock-net pins over 80 ps at SS on the tree stage's global routes fell from 23 to 9 (run ``cts_slew_groups``). The largest group of each region stays on the region's gate, and each other group gets a copy on the hub net. The tree stage of run ``cts_groups`` has 29 core groups, 24 of them on copies.
 - The tree builder grows each group's tree while the group's gate stands at the centre of its sinks' box, so that the tree's root is there and not at the hub, and the gate then goes back to the hub. The wire buffers that the builder's clock-net repair left on the hub net are taken off again. Each leaf buffer drives at most 6 gates (the builder clusters only nets of over 200 sinks, and ends its levels at 15 sinks unless a fanout limit is set). Release 1.0's builder took the gates for macros and clustered them 4 at a time within 168 um, which hung leaf buffers up to 90 um from their gates.
-- The spine runs from the branch driver along the north strip and then down to the tree's root, with a BUFx16f every 150 um. With one every 100 um the farthest groups came about 15 ps later at the tree stage. The spine nets, the root and its first level carry three times the minimum width (M6.W.3 bars even multiples) and twice the spacing on M6 and M7.
-- Padding buffers between a gate copy and its branch driver bring each core group's mean to within 15 ps of the latest group's mean before padding. A leaf whose sinks see more than 55 ps of estimated slew at SS is cut into groups of at most 8 within 20 um; the group nearest the leaf stays on it and each other group gets a buffer of its own at its centre, fed from the leaf's input net, so that no gate ends a stage deeper than its neighbours. A leaf driver whose sinks arrive more than 25 ps after the domain's mean moves to an earlier net of any group of its region within 60 um, and one whose sinks arrive more than 12 ps before the mean gets a pad (runs ``cts_leaf_pads`` and ``cts_late_leaves``).
+- The spine runs from the branch driver along the north strip and then down to the tree's root, with a BUFx16f every 100 um. With one every 150 um (release 1.1) the routed spine segments read up to 112 ps of slew at TT; at 100 um the clock-net pins over 87.6 ps on the tree stage's global routes fell from 74 to 17, and at 75 um the core's latest sink reached 358.4 ps (run ``cts_spine_repeat``). The spine nets, the root and its first level carry three times the minimum width (M6.W.3 bars even multiples) and twice the spacing on M6 and M7.
+- Padding buffers between a gate copy and its branch driver bring each core group's mean to within 15 ps of the latest group's mean before padding. A leaf whose sinks see more than 55 ps of estimated slew at SS is cut into groups of at most 8 within 20 um; the group nearest the leaf stays on it and each other group gets a buffer of its own at its centre, fed from the leaf's input net, so that no gate ends a stage deeper than its neighbours. After the leaf splits, a tree buffer whose farthest load lies more than 60 um away moves to the centre of its loads' box when that brings the farthest at least 15 um nearer, in up to three passes (11 moves at the tree stage of run ``cts_slew_groups``); the tree builder places a buffer where its topology's branch point falls, and one of the always-on group's had stood 80 um from its eleven loads. A leaf driver whose sinks arrive more than 25 ps after the domain's mean moves to an earlier net of any group of its region within 60 um, and one whose sinks arrive more than 12 ps before the mean gets a pad (runs ``cts_leaf_pads`` and ``cts_late_leaves``).
 - Every clock gate's test enable hangs on a buffer tree of its own from the scan_en port: groups of at most 8 pins within 30 um, then 90 um, then 250 um, each behind an SLVT buffer at its centre, with the root buffer at the port. Gate copies made at the tree stage had been left on their originals' nets, which repair does not buffer, and 5 SE pins stood over 320 ps after route (run ``make_signoff_f216b99``).
 - Each scan chain is reordered leaf by leaf over the same flops before hold repair, keeping its first and last flops, so that most scan hops stay under one clock leaf (flow/restitch.tcl, run ``restitch_trial``).
 - The global-route stage repairs setup to 40 ps above the flow's margin, since the detailed routes read 19 to 38 ps worse than its estimate (run ``make_signoff_4c9c026``).
@@ -139,7 +139,7 @@ leaf gate and wire to the pin        35.9 ps               18.8 ps              
 sink                                 321.9 ps              332.4 ps              335 ps
 ===================================  ====================  ====================  ==========
 
-The spine is the largest line. A BUFx16f every 150 um and the root buffer at its end take about 0.47 ps per um at SS with the wires estimated on M5; at three times the minimum width the spine's M6 and M7 wires have about a fifth of the estimate's resistance per um, so the routed spine should come out faster than this. Every group is padded to the latest group's mean, so the sinks of the near groups, not the far ones, end latest.
+The spine is the largest line. A BUFx16f every 150 um (the spacing of this budget's run) and the root buffer at its end take about 0.47 ps per um at SS with the wires estimated on M5; at three times the minimum width the spine's M6 and M7 wires have about a fifth of the estimate's resistance per um, so the routed spine should come out faster than this. Every group is padded to the latest group's mean, so the sinks of the near groups, not the far ones, end latest.
 
 Routed in run ``make_signoff_855f394`` (release 1.1), the core's sinks arrive at 270.2 to 339.1 ps at SS (skew 68.9 ps), 215.2 to 273.9 ps at TT and 184.7 to 242.9 ps at FF, and the fab's at 227.5 to 268.3 ps at SS; the port registers lie within 20.3 ps of their domain's mean and the 29 gate clock pins within 8.7 ps. Run ``make_signoff_b353bfe`` had the same tree and figures within 0.5 ps. The latest sinks are those of the always-on south group, which one pad of about 24 ps took past the others. The early end moved 21 ps from the tree stage, at the transmit column's groups, whose spines the router laid on the wide M6 and M7 wires. Release 1.0 had 398.7 ps and 109.0 ps of skew at SS (run ``make_signoff_026a4ba``).
 
