@@ -68,3 +68,31 @@ after route in release 1.1) and stays on the pending list.
 
 Taken into the flow (commit fd2acf9): spine_repeat 100, the centring step and ``group_maximum`` 2000, without the scan
 clock's repeater.
+
+Third round, on the flow as taken (commit f5606b4: v3 without the scan clock's repeater), 4 threads for v4 and 3 for
+v5: only the tree builder's root buffer of each group (``-root_buf`` in flow/cts.tcl, a BUFx12f) was changed in a
+copy of flow/cts.tcl, to find what drives the transmit group tx_west_s_e's level-4 buffers over the bound. The builder
+ends that group's H-tree at depth 2 (its log: "Path depth 2 - 2", 14 dummy loads), so the root drives 16 BUFx12f
+inputs over its 24 x 36 um region.
+
+.. code-block:: text
+
+   root buffer                            BUFx16f (v4)   BUFx24 (v5)
+   clock-net input pins over 87.6 ps      1              9
+   clock-net input pins over 80 ps        3              13
+   clock-net input pins over 70 ps        34             33
+   clock-net input pins over 60 ps        79             80
+   worst pin                              101.5 ps       101.5 ps
+   core insertion at SS                   333.9 ps       340.3 ps
+   core skew at SS                        37.9 ps        34.9 ps
+   core port registers from the mean      16.5 ps        14.6 ps
+   hold buffers at the tree stage         8,058          7,322
+
+With a BUFx16f root, tx_west_s_e's level-4 inputs read 76.1 to 80.8 ps, and the only pin over 87.6 ps is the fab root
+mux's scan input (101.5 ps). A BUFx24 root made them worse (up to 99.4 ps): its larger input loads the spine's last
+repeater. The BUFx16f root is not in the whole run that was started before this round ended; it is the next change
+for the clock stages.
+
+The whole run started from commit fd2acf9 (8 threads; the flow as taken) has the same tree at its tree stage,
+measured the same way: 6 clock-net input pins over 87.6 ps, 9 over 80, 38 over 70 and 108 over 60 of 21,547; the worst
+are the fab root mux's scan input (101.5 ps) and tx_west_s_e's level-4 inputs (84.3 to 93.6 ps).
