@@ -62,3 +62,4 @@ views_trial_855f394,2026-12-27,855f394,views,,,,,,,,,make views-trial NUM_CORES=
 release_1.1,2026-12-27,855f394,release,32.5,,0,2.4,0,0,14467,96012,signoff run --release -j 8 in the clone and build of make_signoff_855f394: SIGNOFF PASS 29 passed (record 19 of 19); .ci/run on a clean clone of 855f394 with an empty HOME exit 0 (01:07 to 01:24)
 cts_spine_repeat,2026-12-27,855f394,cts,1.8,,,8.0,,,,,clock stages of 855f394 from the repair database of make_signoff_b353bfe with spine_repeat 100 and 75 um (release 1.1: 150); global route as flow/groute.tcl and slews of every clock-net input pin from its parasitics (worse of SS and FF): pins over 87.6 ps 74 (150 um) 17 (100) 30 (75); trunk at SS with placement estimate: core insertion 330.3 / 334.6 / 358.4 ps; skew 41.3 / 38.6 / 59.8; port registers 16.9 / 20.8 / 26.4 ps; hold buffers 8414 / 7691 / 8130; not routed; 100 um proposed for the next whole run; second round with spine_repeat 100: a scan clock repeater took the fab root mux scan input from 101.5 to 64.9 ps; -distance_between_buffers 80 and 50 um gave 321 and 139 pins over 87.6 ps (worst 312.4 ps; core skew 178.2 ps at 80), dropped
 cts_slew_groups,2026-12-27,0cd021c,cts,1.9,,,8.8,,,,,clock stages from the repair database of make_signoff_b353bfe with spine_repeat 100 and a scan clock repeater; v1 none / v2 tree buffers centred (centre_reach 60) / v3 centred and groups over 2000 registers cut; global route as flow/groute.tcl and clock-net input pin slews (worse of SS and FF): over 80 ps 23 / 26 / 9; over 87.6 ps 16 / 20 / 5; core insertion 334.6 / 341.4 / 332.9 ps; skew 38.6 / 44.1 / 33.8; port registers 20.8 / 21.2 / 12.6 ps; the scan repeater made the fab scan_clk arrival 42 ps later and hold buffers 7691 to 9203; v3 taken without the scan repeater (fd2acf9); not routed
+make_signoff_fd2acf9,2026-12-27,fd2acf9,signoff,13.4,,0,4.4,0,0,14445,,make signoff NUM_CORES=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record in a clean clone of fd2acf9 (spine repeaters every 100 um; always-on north group cut in two; far tree buffers centred): SIGNOFF PASS 28; setup func SS +13.4 ps; hold FF +4.4 ps; power 135.53 mW; IR 2.58%; vias 915560; trunk PASS: core 333.2/52.6 ps SS, 267.1/50.5 TT, 233.7/50.8 FF; fab 273.0/40.7 SS; ports 15.3/18.4 ps; gate spread 9.3 ps; clock-tree pins over 60 ps at TT 10 func / 11 shift (release 1.1: 93/94), worst 73.7 ps; hold buffers 8486 tree + 1263 ECO; not released
