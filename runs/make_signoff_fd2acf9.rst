@@ -7,9 +7,11 @@ and the own checks, against release 1.1 (run ``make_signoff_855f394``), and abov
 over the slew bound.
 
 Run: ``make signoff NUM_CORES=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` in a clean clone of commit fd2acf9 (03:59 to
-09:40), with the build folder seeded with the synthesis, floorplan, scan and stitch results of run
-``make_signoff_855f394``'s clone. flow/settings.tcl had changed, so make's content stamps ran the floorplan, grid,
-placement and every stage after it again; synthesis, scan insertion and stitching kept their results. The first
+09:29), with the build folder seeded with the synthesis-to-repair results of run ``make_signoff_855f394``'s clone.
+flow/settings.tcl had changed, so make's content stamps ran the floorplan and every stage after it again; the
+floorplan, grid and scan stages ran in a first start at commit 0cd021c, stopped during placement, whose inputs to
+those stages are the same as fd2acf9's. Synthesis kept its result. The floorplan, placed and repaired databases came
+out the same size in bytes as release 1.1's. The first
 detailed route and the ECO's route both ended with 0 violations; flow/v1_cuts.py read 233,425 router V1 cuts and
 found 0 within 23 nm of a cell's own cut. The swap stage changed no cell (setup +13.45 ps, hold +4.40 ps before and
 after).
@@ -45,9 +47,11 @@ Own checks (``make own-checks`` inside the run):
    buffers 10 over (worst 73.7 ps); gates 0 (worst 55.0 ps), registers 0 (47.3 ps), SRAM pins 0 (21.4 ps),
    muxes 0 in func (26.8 ps)
 
-The TT figures above are from ``make check-slews`` at TT alone, run on this run's final database beside its own checks;
-the own check itself reads SS, TT and FF in both modes (power, cells and xcheck passed, scan and slews still
-running when this record was written). Eight of the ten pins in func are level-4 buffer inputs of the transmit group
+The own check reads SS, TT and FF in both modes: at SS no pin is over 87.6 ps (worst 76.8 ps, the same buffer input),
+and at FF 10 in func and 11 in shift are over 60 ps (worst 76.5 ps), the same pins as at TT. The other own checks
+passed: power (idle 9.835 of 111.740 mW of standard cells, 8.8%), cells (95,352 cells with 7,133 taps, SLVT 6.49% of
+cells and 11.84% of area, 14,652.6 um2, utilization 50.37%), xcheck (0 of 420 samples) and scan (17,925 flops on 8
+chains, 22,899 bits shifted, 0 mismatches). Eight of the ten pins in func are level-4 buffer inputs of the transmit group
 tx_west_s_e (62.6 to 73.7 ps), whose tree root drives 16 of them over its region: the tree builder ends that group's
 H-tree at depth 2. The other two are the always-on south group's tree root input (clkbuf_0_clk_core_on_south/A,
 72.9 ps) and one receive spine repeater's input (clock_spine_rx_112340/A, 62.4 ps). Release 1.1 had 93 over in func
@@ -77,6 +81,9 @@ gate clock-pin arrivals, spread at SS        8.7 ps (29 gates)           9.3 ps 
 setup, func SS                               +32.5 ps                    +13.4 ps
 hold, worst                                  +2.4 ps (shift FF)          +4.4 ps (func and shift FF)
 hold buffers, tree stage and ECO             8,414 and 1,964             8,486 and 1,263
+cells (taps included), SLVT share            96,012, 6.55%               95,352, 6.49%
+idle against full load                       8.2% (9.145 of 111.422 mW)  8.8% (9.835 of 111.740 mW)
+scan shift                                   22,899 bits, 0 mismatches   22,899 bits, 0 mismatches
 cell area (sign-off)                         14,466.8 um2                14,444.6 um2
 power, full load (sign-off, TT)              135.18 mW                   135.53 mW
 static IR drop                               2.58%                       2.58%
@@ -88,11 +95,11 @@ wire length                                  864,065 um                  868,078
 This run is better than release 1.1 on the clock-tree slews, the core's insertion, skew and port registers, the worst
 hold slack, the ECO's hold buffers, the cell area and the vias. It is worse on the setup slack at SS (+13.4 against
 +32.5 ps; the worst path runs from the reorder read-bank register to a bank's write data, runs/make_signoff_fd2acf9_paths.txt),
-the full-load power (+0.35 mW), the wire length (+0.5%), the fab's latest sink (+4.7 ps) and the gate clock pins'
-spread (9.3 against 8.7 ps, bound 20 ps); the hold buffers by class, the idle-power share, the SLVT share and the scan
-shift were not read into this record.
+the full-load power (+0.35 mW), the idle share (8.8 against 8.2%, bound 20%), the wire length (+0.5%), the fab's
+latest sink (+4.7 ps) and the gate clock pins' spread (9.3 against 8.7 ps, bound 20 ps). The hold buffers by class
+were not read on this run's final database.
 
-Files from this run: runs/make_signoff_fd2acf9_paths.txt (``make path-excerpt``, the three worst setup and hold paths
+Files from this run: runs/make_signoff_fd2acf9_layout.png (``make picture``), runs/make_signoff_fd2acf9_paths.txt (``make path-excerpt``, the three worst setup and hold paths
 of each mode and corner with their stages), and the global-route congestion summary below (flow/groute.tcl's log).
 
 .. code-block:: text
@@ -107,5 +114,5 @@ of each mode and corner with their stages), and the global-route congestion summ
    M7              930915          7694            0.83%             0 /  0 /  0
    Total          7369605       1496547           20.31%             0 /  0 /  0
 
-Not done on this run: ``signoff run --release``, the views trial, the layout picture, the hand-off trunk report
-excerpt and the integration notes, so release 1.1 (commit 855f394) stays the release.
+Not done on this run: ``signoff run --release``, the views trial, the hand-off trunk report excerpt and the integration
+notes, so release 1.1 (commit 855f394) stays the release.
