@@ -141,7 +141,7 @@ sink                                 321.9 ps              332.4 ps             
 
 The spine is the largest line. A BUFx16f every 150 um (the spacing of this budget's run) and the root buffer at its end take about 0.47 ps per um at SS with the wires estimated on M5; at three times the minimum width the spine's M6 and M7 wires have about a fifth of the estimate's resistance per um, so the routed spine should come out faster than this. Every group is padded to the latest group's mean, so the sinks of the near groups, not the far ones, end latest.
 
-Routed in run ``make_signoff_855f394`` (release 1.1), the core's sinks arrive at 270.2 to 339.1 ps at SS (skew 68.9 ps), 215.2 to 273.9 ps at TT and 184.7 to 242.9 ps at FF, and the fab's at 227.5 to 268.3 ps at SS; the port registers lie within 20.3 ps of their domain's mean and the 29 gate clock pins within 8.7 ps. Run ``make_signoff_b353bfe`` had the same tree and figures within 0.5 ps. The latest sinks are those of the always-on south group, which one pad of about 24 ps took past the others. The early end moved 21 ps from the tree stage, at the transmit column's groups, whose spines the router laid on the wide M6 and M7 wires. Release 1.0 had 398.7 ps and 109.0 ps of skew at SS (run ``make_signoff_026a4ba``).
+Routed in run ``make_signoff_855f394`` (release 1.1), the core's sinks arrive at 270.2 to 339.1 ps at SS (skew 68.9 ps), 215.2 to 273.9 ps at TT and 184.7 to 242.9 ps at FF, and the fab's at 227.5 to 268.3 ps at SS; the port registers lie within 20.3 ps of their domain's mean and the 29 gate clock pins within 8.7 ps. Run ``make_signoff_b353bfe`` had the same tree and figures within 0.5 ps. The latest sinks are those of the always-on south group, which one pad of about 24 ps took past the others. The early end moved 21 ps from the tree stage, at the transmit column's groups, whose spines the router laid on the wide M6 and M7 wires. Release 1.0 had 398.7 ps and 109.0 ps of skew at SS (run ``make_signoff_026a4ba``). With the spines repeated every 100 um, the always-on north group cut in two and the far tree buffers centred (run ``make_signoff_fd2acf9``, after release 1.1), the core's sinks arrive at 280.6 to 333.2 ps at SS (skew 52.6 ps), the port registers lie within 15.3 ps of their domain's mean, and 10 clock-tree pins stay over 60 ps at TT, against 93 in release 1.1.
 
 A regional enable is ``not gating allowed OR reset OR wake OR busy``, computed one cycle ahead and registered on the always-on branch next to its gate. The register's output is the enable of the gate's latch, so the region gets an edge at the end of exactly those cycles in which the register is 1. Wake terms are always-on flags: the transmit FIFO's synchronized non-empty flag and a pending transmit descriptor for transmit, the rx_axis skid buffer for receive, the receive enable for reorder, and the receive and reorder enables for merge. Busy is the OR of the region's own valid flops, which hold their value while the clock is stopped, so a region never stops with work inside it. A handshake into a gated region counts only in a cycle in which its enable register is 1.
 
