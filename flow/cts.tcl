@@ -491,7 +491,7 @@ foreach net [lrange $tap_nets 0 end-1] {
 # their gates. It clusters only nets of over 200 sinks, and below that ends its levels at 15 sinks unless a fanout
 # limit is set.
 set_max_fanout $sink_cluster_size [current_design]
-clock_tree_synthesis -clk_nets $leaf_nets -root_buf $tree_root_buffer -buf_list $tree_buffers \
+clock_tree_synthesis -clk_nets $leaf_nets -root_buf $tree_top_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
   -sink_clustering_buffer $tree_root_buffer
@@ -638,6 +638,14 @@ foreach net $tap_nets {
     set level_nets $next
   }
 }
+# The scan clock's wire from its port buffer in the hub to the fab root mux at the south edge takes the same rule:
+# without it the global router kept that 140 um wire on M4 and M5, and the mux's scan input read 100.4 ps at SS on the
+# global routes of run make_signoff_fd2acf9's tree stage (61.2 ps at TT routed); with it, 39.3 ps (run cts_layers).
+set scan_clock_wire [$block findNet scan_clk_port_buffered]
+if {$scan_clock_wire eq "NULL"} {
+  error "the scan clock's port buffer net scan_clk_port_buffered is missing"
+}
+lappend spine_nets [$scan_clock_wire getName]
 foreach name $spine_nets {
   assign_ndr -ndr clock_spine -net $name
 }

@@ -56,8 +56,13 @@ set supply_layers {M8 M9}
 # The five core branches in hub order. Spines are the repeated wires from the hub to each group's tree root, the root
 # and spine_levels - 1 levels below it. Clock buffers are SLVT.
 set core_regions {tx rx reorder merge on}
-set clock_layers {M4 M7}
-set clock_estimate_layer M5
+# Clock nets that reach no register, gate or SRAM clock pin directly (the spines and the trees' upper levels) route
+# on M6 and M7, and the tree stage estimates them there; the leaf nets take the signal layers. Allowed M4 to M7, the
+# router laid the spines on M4 and M5, whose segments read up to 72.9 ps at TT routed (run make_signoff_fd2acf9); on
+# M6 and M7 the spine and root inputs of that run's tree stage read about half as much at SS on its global routes, and
+# its clock pins over 80 ps fell from 9 to 1 (run cts_layers).
+set clock_layers {M6 M7}
+set clock_estimate_layer M6
 set spine_levels 2
 set spine_layers {M6 M7}
 set trunk_buffer BUFx16f_ASAP7_75t_SL
@@ -103,6 +108,11 @@ set late_rounds 4
 set leaf_pad_tolerance 12.0
 set leaf_pad_rounds 4
 set tree_root_buffer BUFx12f_ASAP7_75t_SL
+# The tree builder ended the transmit group tx_west_s_e's tree at depth 2, its root driving 16 level-4 buffers: with
+# a BUFx12f root 8 of them read 62.6 to 73.7 ps at TT on the routed database of run make_signoff_fd2acf9; a BUFx16f at
+# the top of each tree took the pins over 80 ps at SS on the tree stage's global routes from 9 to 3 (run
+# cts_slew_groups, third round), a BUFx24 to 13.
+set tree_top_buffer BUFx16f_ASAP7_75t_SL
 # Ungated registers hang on gates of their own with the enable tied high, and each SRAM clock pin on an ICGx8DC. An
 # ICGx4 took 75 ps at SS to an SRAM clock pin at the tree stage of the first trials (run cts_groups).
 set leaf_gate_master ICGx4_ASAP7_75t_SL
