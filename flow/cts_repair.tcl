@@ -140,8 +140,15 @@ repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 detailed_placement
 
 # HOLD
-# Every macro input takes its hold buffers here, as do the scan links between neighbouring flops.
+# Every macro input takes its hold buffers here, as do the scan links between neighbouring flops. In a first pass a
+# stage takes a hold buffer only if its setup slack stays hold_setup_margin ps above the buffer's delay, so that the
+# repair goes on to the fast path's own stages; a second pass without that bound mends whatever the first left. On
+# the tree of run make_signoff_fd2acf9 the one pass put a hold buffer on the reorder banks' write-data mux output,
+# which the worst setup path shares with its fast siblings; with the bound that path kept 68.8 ps of setup at this
+# stage's estimate against 24.5 ps, with 8,436 hold buffers against 8,486 (run cts_layers).
+set hold_setup_margin 40
 estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 30
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

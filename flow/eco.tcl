@@ -16,6 +16,9 @@ set block [ord::get_db_block]
 # Hold is repaired to some ps above sign-off's bar, which reads an extraction of the ECO's new detailed route: with a
 # margin of 5 ps two scan paths stood at -2.9 ps at FF after it (run make_signoff_4c9c026).
 set eco_hold_margin 10
+# As at the tree stage, a first hold pass keeps each buffer off stages whose setup slack would fall within
+# eco_hold_setup_margin ps of the buffer's delay, and a second pass without that bound mends what it left.
+set eco_hold_setup_margin 30
 # Slew is repaired to 10% inside Liberty's limit, the routed slews of run make_signoff_be8d317 being at most 10% over it.
 # Setup is repaired to the flow's margin. The new detailed route after the repair took the worst setup from +1.2 to
 # -37.7 ps in run make_signoff_4c9c026, and a 40 ps margin gave -54.4 ps after the new route on the same database
@@ -271,6 +274,7 @@ foreach name $enable_nets {
 }
 puts "test-enable nets split: [llength $enable_nets], buffers $enable_buffers"
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin -max_buffer_percent 10
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 
 # PLACEMENT
