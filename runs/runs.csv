@@ -39,7 +39,7 @@ hold_classes,2026-12-26,81b9665,swap,,,,2.8,,,,101250,hold buffers by class (flo
 make_signoff_100c90c,2026-12-26,100c90c,groute,40.5,,0,-23.1,34,,,,clean checkout make groute with the fixed outline and SLVT clock gates: tree stage SS estimate core 336.1 to 386.7 ps (f216b99 382.0 to 475.7) fab 221.3 to 302.9 ps; 13929 hold buffers; test-enable tree 362 buffers for 1823 gate SE pins; overflow 34 at the ring pins beside the edge-flush register files; stopped at global route
 restitch_trial,2026-12-26,d936b6f,cts,-4.07,14.49,-8.12,8.05,,,14438,94074,flow/restitch.tcl sourced before the setup repair in a copy of flow/cts_repair.tcl on cts_tree.odb of make_signoff_100c90c: hops across clock leaves 12754 to 2053 of 17917; hold buffers 13929 to 8975 (scan hops between leaves 6480 to 1064 by flow/hold_classes.tcl; functional 1515 to 1995); worst hold -18.13 to +8.05 ps; worst setup -1.44 to -4.07 ps on a clock-gate enable; checks/scan_chains.py passes on its netlist; not routed and not yet sourced by the flow
 views_trial,2026-12-26,784a145,views,,,,,,,,,hand-off views of the routed database of eco_enable_routed written anew; abstract M9 obstruction over the supply pins dropped; SDC exceptions under their reasons (10 func 1789 shift); ring pin table 529 bits at equal heights; top with registered ports balanced to the block mean: Liberty model against netlist with SPEF at data ports setup up to -54.1 ps and hold up to -75.3 ps (model optimistic); reset pins -229.3 to -359.8 ps by construction; trunk SS core 449.9 ps skew 97.5 ps fab 341.5 ps 71.2 ps
-cts_planned_spines,2026-12-26,234d5bd,cts,,,,,,,,,branch sinks cut into regions behind SLVT spine buffers ahead of the tree builder on the placed database of make_signoff_234d5bd: 120 um regions core 324.1 to 477.7 ps; 220 um regions core 312.9 to 404.0 ps (mean 15 ps lower, skew 91.1 against 72.8); fab about 200 ps later in both; not taken
+cts_planned_spines,2026-12-26,234d5bd,cts,,,,,,,,,"branch sinks cut into regions behind SLVT spine buffers ahead of the tree builder on the placed database of make_signoff_234d5bd: 120 um regions core 324.1 to 477.7 ps; 220 um regions core 312.9 to 404.0 ps (mean 15 ps lower, skew 91.1 against 72.8); fab about 200 ps later in both; not taken"
 cts_balance_levels,2026-12-26,234d5bd,cts,,,,,,,,,clock_tree_synthesis -balance_levels on the placed database of make_signoff_234d5bd: tree stage figures unchanged (core 331.6 to 404.4 ps; fab 221.7 to 267.4 ps); not taken
 make_signoff_234d5bd,2026-12-26,ddb8f8f,final,17.2,,0,1.8,1,0,14518,97971,clean checkout make signoff at 234d5bd (to the ECO route) and again at ddb8f8f from the swap stage (hold mends): SIGNOFF OPEN 27 passed and clocks open (10 register clock pins over 60 ps at TT worst 78.3 ps); electrical slack drc routing lvs ir goals pass; die 335.988 x 169.02 um util 50.5%; trunk SS core 398.5 ps skew 110.0 ps (TT 328.4 FF 292.6 met) fab 285.7 ps 74.0 ps; hold buffers 11942; IR 2.58%; power 136.34 mW; idle 9.0%; SLVT 6.96%; scan 22899 bits 0 mismatches
 eco_leaf_split,2026-12-26,e576015,eco,32.9,,0,-54.9,,,,,ECO on the routed database of make_signoff_234d5bd with far clock leaves moved (2) or split into copies (19): register clock pins over 60 ps at TT 10 to 0 (worst 45.3 ps); hold -54.9 ps at FF with 418 endpoints below zero after the new route (copies timed without wires); always-on branch latest 398.5 to 370.0 ps at SS; merge branch 377.5 to 419.3 ps; move taken and copy not
@@ -60,6 +60,7 @@ make_signoff_855f394,2026-12-26,855f394,signoff,32.5,,0,2.4,0,0,14467,96012,same
 spine_layer_trial,2026-12-27,855f394,groute,,,,,,,,,global route of the cts database of make_signoff_b353bfe; then the 50 spine nets marked for an incremental global route with the clock layers set to M6-M7: no route changed (guides identical); spine-load slews on the global routes (worst of the SS and FF corners loaded) up to 108.9 ps (clkbuf_0_clk_merge_south_e_e_e/A)
 views_trial_855f394,2026-12-27,855f394,views,,,,,,,,,make views-trial NUM_CORES=4 on the views of make_signoff_855f394 (release 1.1): TRIAL PASS in func and shift at SS TT FF; model at most 1.2 ps optimistic (hold ring_out_data[31] SS); setup pessimistic (-0.5 to -0.9 ps); reset pins -5.6 to -8.0 ps; input edges 50.9/32.4/22.9 ps within 60/40/30; worst netlist port hold +2.4 ps shift FF (+2.7 func FF); shift scan_clk means 282.0/259.4 ps (core/fab) at SS
 release_1.1,2026-12-27,855f394,release,32.5,,0,2.4,0,0,14467,96012,signoff run --release -j 8 in the clone and build of make_signoff_855f394: SIGNOFF PASS 29 passed (record 19 of 19); .ci/run on a clean clone of 855f394 with an empty HOME exit 0 (01:07 to 01:24)
-cts_spine_repeat,2026-12-27,855f394,cts,1.8,,,8.0,,,,,clock stages of 855f394 from the repair database of make_signoff_b353bfe with spine_repeat 100 and 75 um (release 1.1: 150); global route as flow/groute.tcl and slews of every clock-net input pin from its parasitics (worse of SS and FF): pins over 87.6 ps 74 (150 um) 17 (100) 30 (75); trunk at SS with placement estimate: core insertion 330.3 / 334.6 / 358.4 ps; skew 41.3 / 38.6 / 59.8; port registers 16.9 / 20.8 / 26.4 ps; hold buffers 8414 / 7691 / 8130; not routed; 100 um proposed for the next whole run; second round with spine_repeat 100: a scan clock repeater took the fab root mux scan input from 101.5 to 64.9 ps; -distance_between_buffers 80 and 50 um gave 321 and 139 pins over 87.6 ps (worst 312.4 ps; core skew 178.2 ps at 80), dropped
+cts_spine_repeat,2026-12-27,855f394,cts,1.8,,,8.0,,,,,"clock stages of 855f394 from the repair database of make_signoff_b353bfe with spine_repeat 100 and 75 um (release 1.1: 150); global route as flow/groute.tcl and slews of every clock-net input pin from its parasitics (worse of SS and FF): pins over 87.6 ps 74 (150 um) 17 (100) 30 (75); trunk at SS with placement estimate: core insertion 330.3 / 334.6 / 358.4 ps; skew 41.3 / 38.6 / 59.8; port registers 16.9 / 20.8 / 26.4 ps; hold buffers 8414 / 7691 / 8130; not routed; 100 um proposed for the next whole run; second round with spine_repeat 100: a scan clock repeater took the fab root mux scan input from 101.5 to 64.9 ps; -distance_between_buffers 80 and 50 um gave 321 and 139 pins over 87.6 ps (worst 312.4 ps; core skew 178.2 ps at 80), dropped"
 cts_slew_groups,2026-12-27,0cd021c,cts,1.9,,,8.8,,,,,clock stages from the repair database of make_signoff_b353bfe with spine_repeat 100 and a scan clock repeater; v1 none / v2 tree buffers centred (centre_reach 60) / v3 centred and groups over 2000 registers cut; global route as flow/groute.tcl and clock-net input pin slews (worse of SS and FF): over 80 ps 23 / 26 / 9; over 87.6 ps 16 / 20 / 5; core insertion 334.6 / 341.4 / 332.9 ps; skew 38.6 / 44.1 / 33.8; port registers 20.8 / 21.2 / 12.6 ps; the scan repeater made the fab scan_clk arrival 42 ps later and hold buffers 7691 to 9203; v3 taken without the scan repeater (fd2acf9); not routed
-make_signoff_fd2acf9,2026-12-27,fd2acf9,signoff,13.4,,0,4.4,0,0,14445,,make signoff NUM_CORES=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record in a clean clone of fd2acf9 (spine repeaters every 100 um; always-on north group cut in two; far tree buffers centred): SIGNOFF PASS 28; setup func SS +13.4 ps; hold FF +4.4 ps; power 135.53 mW; IR 2.58%; vias 915560; trunk PASS: core 333.2/52.6 ps SS, 267.1/50.5 TT, 233.7/50.8 FF; fab 273.0/40.7 SS; ports 15.3/18.4 ps; gate spread 9.3 ps; clock-tree pins over 60 ps at TT 10 func / 11 shift (release 1.1: 93/94), worst 73.7 ps; hold buffers 8486 tree + 1263 ECO; not released
+make_signoff_fd2acf9,2026-12-27,fd2acf9,signoff,13.4,,0,4.4,0,0,14445,,"make signoff NUM_CORES=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record in a clean clone of fd2acf9 (spine repeaters every 100 um; always-on north group cut in two; far tree buffers centred): SIGNOFF PASS 28; setup func SS +13.4 ps; hold FF +4.4 ps; power 135.53 mW; IR 2.58%; vias 915560; trunk PASS: core 333.2/52.6 ps SS, 267.1/50.5 TT, 233.7/50.8 FF; fab 273.0/40.7 SS; ports 15.3/18.4 ps; gate spread 9.3 ps; clock-tree pins over 60 ps at TT 10 func / 11 shift (release 1.1: 93/94), worst 73.7 ps; hold buffers 8486 tree + 1263 ECO; not released"
+cts_layers,2026-12-27,39e1d0d,cts,3.8,,,9.8,0,,,,"tree stage with global-route parasitics (worse of SS and FF); routed spines of make_signoff_fd2acf9 were on M4/M5; same tree with clock layers M6-M7: pins over 80 ps 9 -> 1, over 60 ps 108 -> 68, spine and root inputs about halved, fab root mux scan input 101.5 ps unchanged until the spine rule on its wire (39.3 ps; BUFx16f/BUFx24 port buffer 99.0/97.5 ps); whole tree stage from the make_signoff_b353bfe repair database with a BUFx16f tree top: v6 (M6-M7, estimate M5) 0 over 80, worst 74.8 ps; v8 (estimate M6) 2 over 80, worst 83.5 ps, core insertion 326.9 ps, skew 37.8, ports 17.1/16.9, hold buffers 7117 (v4 8058); v8 trunk on global route 320.7/45.5 ps, ports 21.1/24.6; hold repair with -setup_margin 40 on the fd2acf9 tree: reorder write-data path 24.5 -> 68.8 ps at the tree stage, hold buffers 8486 -> 8436; not routed"
