@@ -92,15 +92,16 @@ core_clk enters at the north centre. A root mux selects scan_clk when scan_mode 
 
 As built, the clock stages (flow/cts.tcl, flow/cts_pad.tcl and flow/cts_repair.tcl) do the following.
 
-- One BUFx16f SLVT hub driver beside the root mux drives the hub net, and a BUFx16f beside each gate copy, and beside the fab root mux, drives its group's spine. scan_clk, whose pin stands beside core_clk's, reaches both root muxes through one buffer in the hub. A hub driver for each region instead loaded the root mux with five buffers and brought the gates 17 ps later (run ``cts_groups``).
+- One BUFx16f SLVT hub driver beside the root mux drives the hub net, and a BUFx16f beside each gate copy, and beside the fab root mux, drives its group's spine. scan_clk, whose pin stands beside core_clk's, reaches both root muxes through one buffer in the hub; its 140 um wire to the fab root mux carries the spine rule, without which the global router kept it on M4 and M5 and the mux's scan input read 100.4 ps at SS on the tree stage's global routes, against 39.3 ps with it (run ``cts_layers``). A hub driver for each region instead loaded the root mux with five buffers and brought the gates 17 ps later (run ``cts_groups``).
 - The root muxes (AO22x2) and every clock gate are SLVT: the hub gates and their copies are ICGx4, and each fine-grained gate takes ICGx4, ICGx6p67DC or ICGx8DC for up to 8, 16 or 24 registers. With RVT cells the root mux took 41 ps at SS and one ICGx4 91 ps on the routed tree of run ``make_signoff_f216b99`` (run ``make_signoff_100c90c``).
 - Every register is driven by a clock gate. A fine-grained gate's registers are cut at the median across the wider side of their box until each group has at most 16 registers within a span of 25 um; the gate moves to the centre of the first group and each other group gets a copy at its own centre (run ``cts_split``). Registers that no fine-grained gate drives are cut the same way, and each group gets a leaf gate of its own (ICGx4 to ICGx8DC by count) with its enable tied high by a TIEHI cell beside it. Each SRAM clock pin gets an ICGx8DC beside it, a copy of its fine-grained gate or a leaf gate; an ICGx4 took 75 ps to an SRAM pin. The tree builder then sees only gates, so that gated and ungated registers end at the same depth. Release 1.0 had a separate tree for the ungated registers, whose mean lay 32 to 89 ps below the gated one and was padded up to it.
 - A region's sinks fall into the north strip (above 0.84 of the core height), the south band (below 0.28) and the middle west and east of the hub. A group of fewer than 100 registers joins the group whose centre is nearest. A group whose reach, from the hub to the centre of its box plus half the box's perimeter, is over 250 um, or that holds more than 2,000 registers, is cut at its median across the wider side while it keeps at least 100 registers a side, so that the spine, not the tree, covers the distance to the far corners. The size bound cuts only the always-on branch's north group (3,305 registers across the whole north strip), whose tree's upper levels had driven 8 to 12 loads over up to 224 um; in two halves, the clock-net pins over 80 ps at SS on the tree stage's global routes fell from 23 to 9 (run ``cts_slew_groups``). The largest group of each region stays on the region's gate, and each other group gets a copy on the hub net. The tree stage of run ``cts_groups`` has 29 core groups, 24 of them on copies.
 - The tree builder grows each group's tree while the group's gate stands at the centre of its sinks' box, so that the tree's root is there and not at the hub, and the gate then goes back to the hub. The wire buffers that the builder's clock-net repair left on the hub net are taken off again. Each leaf buffer drives at most 6 gates (the builder clusters only nets of over 200 sinks, and ends its levels at 15 sinks unless a fanout limit is set). Release 1.0's builder took the gates for macros and clustered them 4 at a time within 168 um, which hung leaf buffers up to 90 um from their gates.
-- The spine runs from the branch driver along the north strip and then down to the tree's root, with a BUFx16f every 100 um. With one every 150 um (release 1.1) the routed spine segments read up to 112 ps of slew at TT; at 100 um the clock-net pins over 87.6 ps on the tree stage's global routes fell from 74 to 17, and at 75 um the core's latest sink reached 358.4 ps (run ``cts_spine_repeat``). The spine nets, the root and its first level carry three times the minimum width (M6.W.3 bars even multiples) and twice the spacing on M6 and M7.
+- The spine runs from the branch driver along the north strip and then down to the tree's root, with a BUFx16f every 100 um. With one every 150 um (release 1.1) the routed spine segments read up to 112 ps of slew at TT; at 100 um the clock-net pins over 87.6 ps on the tree stage's global routes fell from 74 to 17, and at 75 um the core's latest sink reached 358.4 ps (run ``cts_spine_repeat``). The spine nets, the root and its first level carry three times the minimum width (M6.W.3 bars even multiples) and twice the spacing on M6 and M7. Clock nets that reach no register, gate or SRAM clock pin (the spines and the trees' upper levels) are routed on M6 and M7 only, and the tree stage estimates them on M6; the leaf nets take the signal layers. Allowed M4 to M7, the router laid the spines on M4 and M5 in every run up to ``make_signoff_fd2acf9``, whose spine and root inputs then read up to 72.9 ps at TT; on that run's tree, M6 and M7 halve them on the global routes and take the clock pins over 80 ps at SS from 9 to 1 (run ``cts_layers``). The top of each group's tree is a BUFx16f: the builder ends the transmit group tx_west_s_e's tree at depth 2, so that its root drives 16 level-4 buffers (run ``cts_slew_groups``, third round).
 - Padding buffers between a gate copy and its branch driver bring each core group's mean to within 15 ps of the latest group's mean before padding. A leaf whose sinks see more than 55 ps of estimated slew at SS is cut into groups of at most 8 within 20 um; the group nearest the leaf stays on it and each other group gets a buffer of its own at its centre, fed from the leaf's input net, so that no gate ends a stage deeper than its neighbours. After the leaf splits, a tree buffer whose farthest load lies more than 60 um away moves to the centre of its loads' box when that brings the farthest at least 15 um nearer, in up to three passes (11 moves at the tree stage of run ``cts_slew_groups``); the tree builder places a buffer where its topology's branch point falls, and one of the always-on group's had stood 80 um from its eleven loads. A leaf driver whose sinks arrive more than 25 ps after the domain's mean moves to an earlier net of any group of its region within 60 um, and one whose sinks arrive more than 12 ps before the mean gets a pad (runs ``cts_leaf_pads`` and ``cts_late_leaves``).
 - Every clock gate's test enable hangs on a buffer tree of its own from the scan_en port: groups of at most 8 pins within 30 um, then 90 um, then 250 um, each behind an SLVT buffer at its centre, with the root buffer at the port. Gate copies made at the tree stage had been left on their originals' nets, which repair does not buffer, and 5 SE pins stood over 320 ps after route (run ``make_signoff_f216b99``).
 - Each scan chain is reordered leaf by leaf over the same flops before hold repair, keeping its first and last flops, so that most scan hops stay under one clock leaf (flow/restitch.tcl, run ``restitch_trial``).
+- Hold is repaired in two passes at the tree stage. In the first a stage takes a hold buffer only if its setup slack stays 40 ps above the buffer's delay, so that the repair goes on to the fast path's own stages; the second, without that bound, mends what the first left. In one pass, the tree stage of run ``make_signoff_fd2acf9`` had put a hold buffer on the reorder banks' write-data mux output, which the worst setup path (+13.4 ps at SS after route) shares with the fast paths to the banks' 50 ps of hold; with the bound that path kept 68.8 ps at the tree stage's estimate against 24.5 ps (run ``cts_layers``). The ECO's hold repair runs the same two passes with 30 ps.
 - The global-route stage repairs setup to 40 ps above the flow's margin, since the detailed routes read 19 to 38 ps worse than its estimate (run ``make_signoff_4c9c026``).
 - After routing, the ECO stage (flow/eco.tcl) mends a clock-tree cell any of whose inputs on its output net (a buffer's, gate's, root mux's, register's or SRAM's) reads over 60 ps at SS on the routed extraction: a leaf buffer whose every sink lies more than 25 um away moves to their centroid, and any other cell takes the next size up, up to BUFx24 (a copy of a leaf for its far sinks broke hold in run ``eco_leaf_split``). Release 1.0 looked only at register, SRAM and gate clock pins and left 248 buffer inputs over 60 ps at TT (run ``clock_slews_release_1.0``). A leaf driver whose earliest sink then lies more than 75 ps below its domain's latest sink, 5 ps inside the skew limit, gets a pad ahead of its clock input, in up to three rounds; on release 1.0's routed database this took the core skew at SS from 109.0 to 85.4 ps (run ``eco_leaf_pads``). It then repairs slew (to 10% inside Liberty's limit), setup and hold (10 ps margin) once more with parasitics extracted from the routed wires, and writes its guides and database. A session of its own (flow/eco_route.tcl) routes the block again from them and writes the routed database before it extracts, since the extraction rewrites the wires without the router's minimum-area patches (run ``eco_patches``). A route that kept the unchanged nets' wires needed more memory than the machine has (run ``eco_incremental``). The route runs under a V1 guard (flow/v1_guard.tcl): the router had reached 13 clock-gate clock pins through a via on their M1 that stood 18.4 to 20.6 nm, corner to corner, from the pin's own V1 cut, against the rule deck's 23 nm (V1.S.2, run ``make_signoff_b353bfe``). Every ICG*DC gate, whose signal pins all carry M2, gets a V1 obstruction over its inside while the router runs, and flow/v1_cuts.py fails the stage on any such cut left (0 of 234,713 in run ``make_signoff_855f394``).
 - A last stage (flow/eco_swap.tcl) mends the setup misses that the new route leaves without touching a wire: the cells on each path within 5 ps of a miss take their SLVT flavor, whose layout and pins are the same, and a swap that would cut hold under 2 ps goes back (run ``eco_swap``).
