@@ -209,6 +209,72 @@ for {set round 0} {$round < $eco_pad_rounds} {incr round} {
 puts "early leaf pads: $eco_pads"
 unset_case_analysis [get_ports scan_mode]
 
+# SRAM CLOCKS
+# Useful skew, on purpose: an SRAM with one clock pin whose inputs' setup slack lies below eco_sram_setup ps, while the
+# hold at its inputs keeps more than eco_sram_hold_room ps and the paths from its outputs more than
+# eco_sram_output_room ps of setup, gets one pad ahead of the clock input of the gate that drives its clock pin alone,
+# so that its clock arrives later by the pad's delay, which is smaller at FF than at SS. On the routed database of run
+# make_signoff_fd2acf9 the worst setup path (+13.4 ps at SS) ran from the read-bank register to reorder bank 0's write
+# data; at sign-off banks 0 and 1 read 13.4 and 14.9 ps of setup at their inputs, 40.4 and 45.2 ps of hold at FF and
+# 287.0 and 331.7 ps of setup from their outputs, and their clocks arrived at 308.4 and 307.3 ps at SS, within 0.2 ps
+# of the launching register's (run cts_layers). Slacks are read on the routed extraction under the flow's
+# constraints, both modes' clocks together.
+set eco_sram_setup 35.0
+set eco_sram_hold_room 30.0
+set eco_sram_output_room 60.0
+set eco_sram_pad_buffer BUFx4_ASAP7_75t_SL
+set eco_sram_pads 0
+proc eco_slack {paths} {
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_iterm [$inst findITerm clk]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+  set name [$inst getName]
+  set inputs {}
+  foreach pin [get_pins -quiet $name/*] {
+    if {[get_property $pin direction] eq "input" && ![string match */clk [get_full_name $pin]]} {
+      lappend inputs $pin
+    }
+  }
+  if {![llength $inputs]} {
+    error "SRAM [$inst getName]: no input pins found"
+  }
+  set setup_in [eco_slack [find_timing_paths -to $inputs -path_delay max]]
+  set hold_in [eco_slack [find_timing_paths -to $inputs -path_delay min]]
+  set setup_out [eco_slack [find_timing_paths -from [get_pins $name/clk] -path_delay max]]
+  if {$setup_in eq "" || $hold_in eq "" || $setup_out eq ""} {
+    error "SRAM [$inst getName]: no timed path to its inputs or from its clock"
+  }
+  set clock_net [$clock_iterm getNet]
+  set gate [[$clock_net getFirstOutput] getInst]
+  set sinks [llength [lmap iterm [$clock_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : 1}}]]
+  set verdict "no pad"
+  if {$setup_in < $eco_sram_setup && $hold_in > $eco_sram_hold_room && $setup_out > $eco_sram_output_room} {
+    if {$sinks != 1} {
+      set verdict "no pad: its clock net has $sinks sinks"
+    } else {
+      set input [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]
+      lassign [$gate getLocation] x y
+      incr eco_sram_pads
+      insert_buffer -buffer_cell $eco_sram_pad_buffer -load_pins [list "[$gate getName]/$input"] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_sram_pad_$eco_sram_pads -net_name eco_sram_pad_$eco_sram_pads
+      set verdict [format "pad ahead of %s/%s, then %.1f, %.1f and %.1f ps" [$gate getName] $input \
+        [eco_slack [find_timing_paths -to $inputs -path_delay max]] \
+        [eco_slack [find_timing_paths -to $inputs -path_delay min]] \
+        [eco_slack [find_timing_paths -from [get_pins $name/clk] -path_delay max]]]
+    }
+  }
+  puts [format "SRAM %s: setup to inputs %.1f ps, hold at inputs %.1f ps, setup from outputs %.1f ps: %s" \
+    [$inst getName] $setup_in $hold_in $setup_out $verdict]
+}
+puts "SRAM clock pads: $eco_sram_pads"
+
 # REPAIR
 # The global router keeps the routing stage's reserves and follows the repair's changes.
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment

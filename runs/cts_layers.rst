@@ -119,6 +119,39 @@ worst setup 1.9 ps as before, and the write-data path through _072996_ at 68.8 p
 bank 3). repair_timing -hold takes a stage only if its setup slack, less the margin, exceeds the buffer's delay. On
 the v4 tree the same margin changed nothing (v7: the same 8,058 buffers and database size as v4).
 
+Clock arrivals at the reorder banks
+-----------------------------------
+
+Sign-off's SS and FF extractions of run ``make_signoff_fd2acf9`` (its final database, func constraints, read with
+OpenSTA): the worst path's launching register u_reorder.read_bank[0] and banks 0 and 1 have their clocks at 308.2,
+308.4 and 307.3 ps at SS, so the path's 49 ps between launch (308.2 ps) and capture (259.1 ps) in sign-off's report are
+the derates and margins of two unshared clock paths, not an early bank. Per bank:
+
+.. code-block:: text
+
+   bank   clock at SS   setup to its inputs (SS)   hold at its inputs (FF)   setup from its outputs (SS)
+   0      308.4 ps      13.4 ps                    40.4 ps                   287.0 ps
+   1      307.3 ps      14.9 ps                    45.2 ps                   331.7 ps
+   2      291.5 ps      76.9 ps                    21.8 ps                   451.1 ps
+   3      321.8 ps      72.4 ps                    7.8 ps                    465.9 ps
+
+Banks 0 and 1 have room for a later clock on both the hold side and the read side. The ECO's SRAM clock step (flow/eco.tcl,
+SRAM clocks) was run on that run's routed database before its ECO (route.odb, the ECO's own extraction and
+constraints, both modes' clocks) up to the step, with the bounds as taken (setup under 35 ps, hold room 30 ps, output
+room 60 ps):
+
+.. code-block:: text
+
+   bank   setup to inputs   hold at inputs   setup from outputs   after one BUFx4 pad ahead of its clock gate
+   0      20.7 ps           39.1 ps          291.0 ps             41.3 / 25.8 / 266.4 ps
+   1      19.0 ps           47.1 ps          338.8 ps             40.6 / 32.0 / 312.9 ps
+   2      83.1 ps           21.2 ps          448.9 ps             no pad
+   3      108.2 ps          -3.4 ps          463.3 ps             no pad (hold repaired later in the ECO)
+
+A pad gives about 21 ps of setup at SS and takes 13 to 15 ps of hold at FF. The merge fragment SRAM (177.6 ps of
+setup) gets none. Bank 1's setup reads 19.0 ps here against 21.4 ps in the first trial of the step, whose hold bound
+(40 ps) left bank 0 without a pad.
+
 Taken
 -----
 
@@ -127,5 +160,7 @@ Taken
 - Commit 42d280a: the tree stage's hold repair in two passes, the first with -setup_margin 40, the second without a
   bound for what the first left; the ECO's likewise with 30 ps. The two passes were not run together on a tree stage
   before the whole run ``make_signoff_42d280a``.
+- The ECO's SRAM clock step with the bounds above (useful skew at the SRAMs, written in the plan's Clocking).
 
-Not measured here: the routed slews, skew and setup of these changes; the whole run ``make_signoff_42d280a`` reads them.
+
+Not measured here: the routed slews, skew and setup of these changes together; the whole run that follows reads them.
