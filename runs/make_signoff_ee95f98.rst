@@ -1,0 +1,60 @@
+Run make_signoff_ee95f98: whole flow with clock nets on M6 and M7, the BUFx16f tree top and setup-aware hold repair (stages read so far)
+========================================================================================================================================
+
+Command: ``make signoff NUM_CORES=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` in a clean clone with an empty build
+folder, started at commit 856b8fb and restarted twice at later commits of main, each time with the build folder
+kept, so that make redid only the stages whose inputs' content had changed: at commit 42d280a while the repair stage
+ran (the tree stage's hold repair changed; synthesis to stitching were kept), and at commit ee95f98 once the detailed
+route had ended (the ECO changed; every stage up to the detailed route was kept). Every stage that this record reads
+was made from the files of commit ee95f98: the commits between change only flow/cts_repair.tcl and flow/eco.tcl,
+each before its stage ran, and records and documents.
+
+This record holds the stages up to the ECO's repair, read while the ECO's detailed route ran. The sign-off command,
+the views and the own checks had not run when it was written; their figures belong to a later record.
+
+Tree stage
+----------
+
+The repaired database is byte for byte that of run ``make_signoff_b353bfe`` (the flow up to repair has not changed
+since), so the tree stage is the v8 tree of run ``cts_layers``, with the spine rule on the scan clock's wire besides.
+
+- Hold buffers 7,117 in the first pass of the hold repair (bounded by 40 ps of setup); the second pass found no hold
+  miss. Worst setup +3.8 ps and hold +9.8 ps at the flow's estimate.
+- Trunk at SS with wires estimated from placement (run ``cts_layers``, v8): core insertion 326.9 ps, skew 37.8 ps, port
+  registers within 17.1 ps (core) and 16.9 ps (fab) of their means, gate clock-pin spread 2.7 ps.
+- Clock-net input pins on a global route of this database, as flow/groute.tcl lays it, worse of SS and FF: 0 over
+  87.6 ps, 0 over 80 ps, 12 over 70 ps and 32 over 60 ps of 21,437; the highest are the hub gates' clock inputs (72.3 to
+  73.1 ps). The fab root mux's scan input reads 39.2 ps (101.5 ps on run ``make_signoff_fd2acf9``'s tree stage).
+
+Global route
+------------
+
+Overflow 0 on every layer, 1,027,029 um of global wire. The global router dropped the spine rule on 6 nets to relieve
+congestion (GRT-0273). After the stage's repair to 40 ps above the flow's margin: worst setup +40.6 ps and hold
+-1.15 ps at the flow's estimate (run ``make_signoff_fd2acf9``: +40.1 and -4.0 ps).
+
+Detailed route
+--------------
+
+0 violations after the last iteration, 866,187 um of wire, 917,016 vias (run ``make_signoff_fd2acf9``'s first route:
+915,560 vias after its ECO).
+
+ECO, before its new route
+-------------------------
+
+On the ECO's extraction of the first routed database (flow/eco.tcl, both modes' clocks under the flow's constraints):
+
+- Worst setup +19.6 ps, hold -6.1 ps (run ``make_signoff_fd2acf9``: +20.7 and -27.0 ps).
+- Clock-tree pins over 60 ps at TT, read with flow/clock_slews.tcl on this database and extraction (the own check's
+  script, not the check on the final database): 14 of 21,434 in func and 14 of 21,435 in shift, worst 65.6 ps. Eight
+  are tx_west_s_e's level-4 inputs (61.2 to 65.6 ps; 62.6 to 73.7 ps in run ``make_signoff_fd2acf9`` after its ECO)
+  and six are hub gates' clock inputs (60.0 to 60.5 ps). No spine, root or root mux input is over. The ECO's clock
+  step then took the three drivers with a sink over 60 ps at SS to BUFx24: the hub driver (70.5 ps at a sink), the
+  root of tx_west_s_e (70.0 ps) and one fab tree buffer (60.7 ps).
+- SRAM clocks: reorder banks 0 and 1 read 43.9 and 44.9 ps of setup at their inputs (20.7 and 19.0 ps on run
+  ``make_signoff_fd2acf9``'s routed database), so no SRAM took a pad.
+- Hold repair: the first pass (bounded by 30 ps of setup) inserted 611 hold buffers; the second found no hold miss
+  (run ``make_signoff_fd2acf9``: 1,263 in one pass).
+
+Open when this record was written: the ECO's new detailed route, the final database, the sign-off command, the views
+and the own checks (trunk, power, cells, X, scan and slews at SS, TT and FF in func and shift).
