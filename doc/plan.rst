@@ -105,7 +105,7 @@ As built, the clock stages (flow/cts.tcl, flow/cts_pad.tcl and flow/cts_repair.t
 - Useful skew at the SRAMs, on purpose: in the ECO, an SRAM with one clock pin whose inputs' setup slack lies under 35 ps on the routed extraction, while the hold at its inputs keeps more than 30 ps and the paths from its outputs more than 60 ps of setup, gets one BUFx4 pad ahead of the gate that drives its clock pin, so that its clock comes later by the pad's delay. Run ``make_signoff_fd2acf9``'s worst setup path (+13.4 ps at SS) ended at reorder bank 0's write data, whose clock arrived with the launching register's (308.4 against 308.2 ps at SS); on that run's routed database before its ECO, a pad took banks 0 and 1 from 20.7 and 19.0 ps of setup at their inputs to 41.3 and 40.6 ps, their hold at FF from 39.1 and 47.1 to 25.8 and 32.0 ps, and their read paths from 291.0 and 338.8 to 266.4 and 312.9 ps (run ``cts_layers``). The SRAM clock pins count among the sinks whose insertion and skew the trunk report bounds.
 - The global-route stage repairs setup to 40 ps above the flow's margin, since the detailed routes read 19 to 38 ps worse than its estimate (run ``make_signoff_4c9c026``).
 - After routing, the ECO stage (flow/eco.tcl) mends a clock-tree cell any of whose inputs on its output net (a buffer's, gate's, root mux's, register's or SRAM's) reads over 60 ps at SS on the routed extraction: a leaf buffer whose every sink lies more than 25 um away moves to their centroid, and any other cell takes the next size up, up to BUFx24 (a copy of a leaf for its far sinks broke hold in run ``eco_leaf_split``). Release 1.0 looked only at register, SRAM and gate clock pins and left 248 buffer inputs over 60 ps at TT (run ``clock_slews_release_1.0``). A leaf driver whose earliest sink then lies more than 75 ps below its domain's latest sink, 5 ps inside the skew limit, gets a pad ahead of its clock input, in up to three rounds; on release 1.0's routed database this took the core skew at SS from 109.0 to 85.4 ps (run ``eco_leaf_pads``). It then repairs slew (to 10% inside Liberty's limit), setup and hold (10 ps margin) once more with parasitics extracted from the routed wires, and writes its guides and database. A session of its own (flow/eco_route.tcl) routes the block again from them and writes the routed database before it extracts, since the extraction rewrites the wires without the router's minimum-area patches (run ``eco_patches``). A route that kept the unchanged nets' wires needed more memory than the machine has (run ``eco_incremental``). The route runs under a V1 guard (flow/v1_guard.tcl): the router had reached 13 clock-gate clock pins through a via on their M1 that stood 18.4 to 20.6 nm, corner to corner, from the pin's own V1 cut, against the rule deck's 23 nm (V1.S.2, run ``make_signoff_b353bfe``). Every ICG*DC gate, whose signal pins all carry M2, gets a V1 obstruction over its inside while the router runs, and flow/v1_cuts.py fails the stage on any such cut left (0 of 234,713 in run ``make_signoff_855f394``).
-- A last stage (flow/eco_swap.tcl) mends the setup misses that the new route leaves without touching a wire: the cells on each path within 5 ps of a miss take their SLVT flavor, whose layout and pins are the same, and a swap that would cut hold under 2 ps goes back (run ``eco_swap``).
+- A last stage (flow/eco_swap.tcl) mends the setup misses that the new route leaves, and the paths under the release's margin, without touching a wire: the cells on each path under 35 ps of setup take their SLVT flavor, whose layout and pins are the same, and a swap that would cut hold under 2 ps goes back (run ``eco_swap``). Until run ``make_signoff_fd2acf9`` it looked only at paths within 5 ps of a miss; on that run's ECO database the 35 ps target took 89 cells on 38 endpoints to SLVT (12 back for hold) and setup at SS from 13.45 to 39.10 ps, with hold at 2.81 ps (run ``cts_layers``).
 
 The flow's own constraints (constraints/flow.sdc) merge the two modes: besides both functional clocks and scan_clk with scan_en free, they give the scan ports the functional mode's budgets against core_clk and fab_clk and the functional ports the shift mode's against scan_clk, so that every repair sees the hold of a scan input at its first flop and of a shift-mode output. They declare the enables of the always-on gate and of the leaf gates unknown, since OpenSTA passes no edge through a gate whose enable is a constant 1. The trunk report (flow/trunk_report.tcl) measures the result against the budget below at SS, TT and FF.
 

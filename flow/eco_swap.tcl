@@ -1,8 +1,9 @@
 # THRESHOLD-VOLTAGE SWAP ON THE ROUTED DATABASE
-# The last setup misses after the ECO's new detailed route are mended without touching a wire: cells on the worst
-# paths take their SLVT flavor, whose layout and pins are those of the LVT and RVT flavors, so the routes stay valid
-# and only the GDS changes. Timing reads the extraction that the ECO's route session wrote for its database. A swap
-# that would leave hold short is taken back. The stage writes swap.odb, which the final stage reads.
+# The last setup misses after the ECO's new detailed route, and the paths under the release's margin, are mended without
+# touching a wire: cells on the worst paths take their SLVT flavor, whose layout and pins are those of the LVT and RVT
+# flavors, so the routes stay valid and only the GDS changes. Timing reads the extraction that the ECO's route session
+# wrote for its database. A swap that would leave hold short is taken back. The stage writes swap.odb, which the final
+# stage reads.
 set ::flow_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 read_db $flow_dir/eco.odb
@@ -13,7 +14,12 @@ foreach corner $::flow_corners {
 }
 set block [ord::get_db_block]
 
-# Paths within swap_margin ps of a miss (the timer takes the SDC's unit, ps) are mended, a few paths an endpoint, for at most swap_rounds rounds.
+# Paths under swap_target ps of setup (the timer takes the SDC's unit, ps) are mended, a few paths an endpoint, for at
+# most swap_rounds rounds. The target is the release's setup margin at SS (30 ps) with 5 ps to spare: on the ECO
+# database of run make_signoff_fd2acf9, whose worst setup this stage read at 13.45 ps against sign-off's 13.4 ps, a
+# target of 35 ps took 89 cells on 38 endpoints to SLVT and 12 back for hold, and left setup at 39.10 ps and hold at
+# 2.81 ps (4.40 ps before; run cts_layers). A hold mend below that cuts setup under swap_margin ps goes back.
+set swap_target 35.0
 set swap_margin 5.0
 set swap_rounds 6
 set swap_paths 200
@@ -40,7 +46,7 @@ set hold_start [swap_hold_worst]
 set swapped {}
 for {set round 1} {$round <= $swap_rounds} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count $swap_paths -endpoint_path_count 1 \
-    -slack_max $swap_margin]
+    -slack_max $swap_target]
   if {![llength $ends]} {
     break
   }
@@ -70,7 +76,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
       incr round_swaps
     }
   }
-  puts "SWAP round $round: [llength $ends] endpoints within $swap_margin ps, $round_swaps cells to SLVT, setup [format %.2f [swap_setup_worst]] ps"
+  puts "SWAP round $round: [llength $ends] endpoints under $swap_target ps, $round_swaps cells to SLVT, setup [format %.2f [swap_setup_worst]] ps"
   if {!$round_swaps} {
     break
   }

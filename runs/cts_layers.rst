@@ -152,6 +152,23 @@ A pad gives about 21 ps of setup at SS and takes 13 to 15 ps of hold at FF. The 
 setup) gets none. Bank 1's setup reads 19.0 ps here against 21.4 ps in the first trial of the step, whose hold bound
 (40 ps) left bank 0 without a pad.
 
+Threshold-voltage swap to a setup target
+----------------------------------------
+
+flow/eco_swap.tcl of commit fd2acf9 on run ``make_signoff_fd2acf9``'s ECO database and its extraction (eco.odb,
+eco_after.spef), with the paths it mends taken as those under 35 ps of setup instead of within 5 ps of a miss:
+
+.. code-block:: text
+
+                                          as run (5 ps)   35 ps target
+   worst setup, this stage's reading      13.45 ps        39.10 ps
+   worst hold, this stage's reading       4.40 ps         2.81 ps
+   endpoints mended                       0               38
+   cells to SLVT                          0               89, 12 of them back for hold (77 kept)
+
+This stage's reading of the worst setup (13.45 ps) is sign-off's (13.4 ps) on that database. Sign-off was not run on
+the swapped database.
+
 Taken
 -----
 
@@ -161,6 +178,8 @@ Taken
   bound for what the first left; the ECO's likewise with 30 ps. The two passes were not run together on a tree stage
   before the whole run ``make_signoff_42d280a``.
 - The ECO's SRAM clock step with the bounds above (useful skew at the SRAMs, written in the plan's Clocking).
+- The swap stage's 35 ps setup target (``swap_target`` in flow/eco_swap.tcl); a hold mend that cuts setup under 5 ps
+  still goes back.
 
 
 Not measured here: the routed slews, skew and setup of these changes together; the whole run that follows reads them.
