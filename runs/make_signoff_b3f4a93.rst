@@ -1,13 +1,14 @@
-Run make_signoff_ee95f98: whole flow with clock nets on M6 and M7, the BUFx16f tree top and setup-aware hold repair (stages read so far)
+Run make_signoff_b3f4a93: whole flow with clock nets on M6 and M7, the BUFx16f tree top and setup-aware hold repair (stages read so far)
 ========================================================================================================================================
 
 Command: ``make signoff NUM_CORES=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` in a clean clone with an empty build
-folder, started at commit 856b8fb and restarted twice at later commits of main, each time with the build folder
-kept, so that make redid only the stages whose inputs' content had changed: at commit 42d280a while the repair stage
-ran (the tree stage's hold repair changed; synthesis to stitching were kept), and at commit ee95f98 once the detailed
-route had ended (the ECO changed; every stage up to the detailed route was kept). Every stage that this record reads
-was made from the files of commit ee95f98: the commits between change only flow/cts_repair.tcl and flow/eco.tcl,
-each before its stage ran, and records and documents.
+folder, started at commit 856b8fb and restarted three times at later commits of main, each time with the build
+folder kept, so that make redid only the stages whose inputs' content had changed: at commit 42d280a while the
+repair stage ran (the tree stage's hold repair changed; synthesis to stitching were kept), at commit ee95f98 once the
+detailed route had ended (the ECO changed; every stage up to the detailed route was kept), and at commit b3f4a93 once
+the ECO had ended (the swap stage changed). Every stage was made from the files of commit b3f4a93: the commits
+between change only flow/cts_repair.tcl, flow/eco.tcl and flow/eco_swap.tcl, each before its stage ran, and records
+and documents.
 
 This record holds the stages up to the ECO's repair, read while the ECO's detailed route ran. The sign-off command,
 the views and the own checks had not run when it was written; their figures belong to a later record.
