@@ -10,8 +10,9 @@ the ECO had ended (the swap stage changed). Every stage was made from the files 
 between change only flow/cts_repair.tcl, flow/eco.tcl and flow/eco_swap.tcl, each before its stage ran, and records
 and documents.
 
-This record holds the stages up to the ECO's repair, read while the ECO's detailed route ran. The sign-off command,
-the views and the own checks had not run when it was written; their figures belong to a later record.
+This record holds the stages up to the final database, the sign-off command's verdict and the slews of the final
+database on sign-off's extraction. The views and the own checks (``make trunk-report``, ``check-power``, ``check-cells``, ``check-x``, ``check-scan``,
+``check-slews``) had not ended when it was written; their figures belong to a later record.
 
 Tree stage
 ----------
@@ -57,5 +58,50 @@ On the ECO's extraction of the first routed database (flow/eco.tcl, both modes' 
 - Hold repair: the first pass (bounded by 30 ps of setup) inserted 611 hold buffers; the second found no hold miss
   (run ``make_signoff_fd2acf9``: 1,263 in one pass).
 
-Open when this record was written: the ECO's new detailed route, the final database, the sign-off command, the views
-and the own checks (trunk, power, cells, X, scan and slews at SS, TT and FF in func and shift).
+ECO route and swap
+------------------
+
+The ECO's new detailed route: 0 violations, 868,220 um of wire, 921,012 vias; no router V1 cut within 23 nm of a
+cell's own (flow/v1_cuts.py, 0 listed). The swap stage read the worst setup at +39.76 ps and hold at -2.06 ps on the
+ECO route's extraction: no path was under its 35 ps target, so no cell went to SLVT; 26 cells took a slower flavor
+for hold, which left hold at +1.77 ps (flow's constraints, FF) with none taken back for setup.
+
+Sign-off
+--------
+
+``SIGNOFF PASS erquy_dpe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``
+(``signoff run``, 12 jobs, 15:24 to 15:53). The lock group is not applicable here because the clone stands in a cache
+folder, outside the folder that holds the locked limits beside the checkouts; run ``make_signoff_fd2acf9``, from a
+clone beside them, had 28 groups with lock. A release run must stand there too. ``signoff run --only lock`` passes on
+this commit's checkout (2 of 2 items).
+
+Worst paths from the sign-off reports (``make path-excerpt``, runs/make_signoff_b3f4a93_paths.txt):
+
+.. code-block:: text
+
+                         release 1.1     make_signoff_fd2acf9   this run
+   setup func SS         +32.5 ps        +13.4 ps               +31.5 ps (m_axi_rvalid to a fab gate enable)
+   setup func TT                                                +140.3 ps
+   setup func FF                                                +186.6 ps
+   hold func FF          +3.6 ps         +4.4 ps                +6.0 ps
+   hold shift FF         +2.4 ps         +4.4 ps                +6.0 ps
+   hold func SS / TT                                            +16.1 / +13.1 ps
+
+The reorder write-data path of run ``make_signoff_fd2acf9`` is no longer among the three worst at SS.
+
+Clock-tree slews of the final database, read with flow/clock_slews.tcl (the own check's script) on sign-off's TT and
+FF extractions instead of the views' extraction that ``make check-slews`` reads, so these are not the own check's
+figures:
+
+.. code-block:: text
+
+                         TT func   TT shift   FF func   FF shift
+   pins over 60 ps       6         6          8         8
+   worst                 63.3 ps   63.3 ps    65.9 ps   65.9 ps
+
+Every pin over is a level-4 buffer input of the transmit group tx_west_s_e (clkbuf_4_8 to _15_0_clk_tx_west_s_e/A),
+whose root the ECO took to BUFx24; the hub gates' inputs, which read up to 60.5 ps before the ECO, are within after
+the hub driver went to BUFx24. Release 1.1 had 93 pins over at TT in func and run ``make_signoff_fd2acf9`` 10.
+
+Open when this record was written: the views and the own checks, and with them whether the trunk (insertion, skew, port
+registers, gate spread), power, cells, X and scan figures hold.

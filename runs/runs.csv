@@ -64,3 +64,4 @@ cts_spine_repeat,2026-12-27,855f394,cts,1.8,,,8.0,,,,,"clock stages of 855f394 f
 cts_slew_groups,2026-12-27,0cd021c,cts,1.9,,,8.8,,,,,clock stages from the repair database of make_signoff_b353bfe with spine_repeat 100 and a scan clock repeater; v1 none / v2 tree buffers centred (centre_reach 60) / v3 centred and groups over 2000 registers cut; global route as flow/groute.tcl and clock-net input pin slews (worse of SS and FF): over 80 ps 23 / 26 / 9; over 87.6 ps 16 / 20 / 5; core insertion 334.6 / 341.4 / 332.9 ps; skew 38.6 / 44.1 / 33.8; port registers 20.8 / 21.2 / 12.6 ps; the scan repeater made the fab scan_clk arrival 42 ps later and hold buffers 7691 to 9203; v3 taken without the scan repeater (fd2acf9); not routed
 make_signoff_fd2acf9,2026-12-27,fd2acf9,signoff,13.4,,0,4.4,0,0,14445,,"make signoff NUM_CORES=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record in a clean clone of fd2acf9 (spine repeaters every 100 um; always-on north group cut in two; far tree buffers centred): SIGNOFF PASS 28; setup func SS +13.4 ps; hold FF +4.4 ps; power 135.53 mW; IR 2.58%; vias 915560; trunk PASS: core 333.2/52.6 ps SS, 267.1/50.5 TT, 233.7/50.8 FF; fab 273.0/40.7 SS; ports 15.3/18.4 ps; gate spread 9.3 ps; clock-tree pins over 60 ps at TT 10 func / 11 shift (release 1.1: 93/94), worst 73.7 ps; hold buffers 8486 tree + 1263 ECO; not released"
 cts_layers,2026-12-27,39e1d0d,cts,3.8,,,9.8,0,,,,"tree stage with global-route parasitics (worse of SS and FF); routed spines of make_signoff_fd2acf9 were on M4/M5; same tree with clock layers M6-M7: pins over 80 ps 9 -> 1, over 60 ps 108 -> 68, spine and root inputs about halved, fab root mux scan input 101.5 ps unchanged until the spine rule on its wire (39.3 ps; BUFx16f/BUFx24 port buffer 99.0/97.5 ps); whole tree stage from the make_signoff_b353bfe repair database with a BUFx16f tree top: v6 (M6-M7, estimate M5) 0 over 80, worst 74.8 ps; v8 (estimate M6) 2 over 80, worst 83.5 ps, core insertion 326.9 ps, skew 37.8, ports 17.1/16.9, hold buffers 7117 (v4 8058); v8 trunk on global route 320.7/45.5 ps, ports 21.1/24.6; hold repair with -setup_margin 40 on the fd2acf9 tree: reorder write-data path 24.5 -> 68.8 ps at the tree stage, hold buffers 8486 -> 8436; not routed"
+make_signoff_b3f4a93,2026-12-27,b3f4a93,signoff,31.5,,0,6.0,0,0,,,"make signoff NUM_CORES=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record in a clean clone (started at 856b8fb; restarted at 42d280a, ee95f98 and b3f4a93 before each changed stage, build kept): clock nets off the leaves on M6-M7, BUFx16f tree tops, spine rule on the scan clock wire, setup-bounded hold repair, SRAM clock useful-skew step (no pad taken), 35 ps swap target (no swap needed); SIGNOFF PASS 27 (lock not applicable: clone in a cache folder); setup func SS +31.5 ps; hold FF +6.0 ps both modes; route 0 violations; ECO route 921012 vias; tree-stage hold buffers 7117 + ECO 611; clock-tree pins over 60 ps on sign-off extraction (own script, not the own check) 6 at TT, 8 at FF, worst 63.3/65.9 ps, all tx_west_s_e level-4 inputs; views and own checks not read"

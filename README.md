@@ -40,8 +40,8 @@ From run `make_signoff_855f394`, the sign-off run of release 1.1, unless another
 
 ## Open items
 
-- Clock-tree slews (own check `slews`, pending): release 1.1 has 93 pins over 60 ps at TT in func (94 in shift), worst 126.9 ps. Run `make_signoff_fd2acf9`, after the release, takes the flow of commit fd2acf9 through sign-off (SIGNOFF PASS, 28 groups; trunk met with core 333.2 ps and 52.6 ps of skew at SS) and leaves 10 pins over at TT in func (11 in shift; the same at FF, none over 87.6 ps at SS), worst 73.7 ps, all buffer inputs: its clock stages repeat each spine every 100 um instead of 150, cut the always-on branch's north group (3,305 registers across the north strip) in two, and move a tree buffer whose farthest load lies over 60 um away to the centre of its loads (run `cts_slew_groups`). Eight of the ten are level-4 inputs of the transmit group tx_west_s_e, whose tree the builder ends at depth 2 so that its BUFx12f root drives 16 buffers; a BUFx16f root for each group took the pins over 80 ps at SS on the tree stage's global routes from 9 to 3 and is the next change (run `cts_slew_groups`, third round). The others are the always-on south group's root input (72.9 ps), one receive spine repeater's input (62.4 ps) and, in shift, the fab root mux's scan_clk input (61.2 ps). A repeater on the scan clock's wire was tried and not taken: it made the fab's scan arrival 42 ps later at the tree stage and added about 1,500 hold buffers at the fab inputs. That run is worse than release 1.1 on setup at SS (+13.4 against +32.5 ps) and full-load power (135.53 against 135.18 mW), and has had no `signoff run --release`, views trial or integration notes, so it is not a release (runs/make_signoff_fd2acf9.rst). The flow now routes the clock nets that reach no register, gate or SRAM clock pin (the spines and the trees' upper levels) on M6 and M7 only and estimates them there, since the router had laid every spine on M4 and M5; puts a BUFx16f at the top of each group's tree; and gives the scan clock's wire to the fab root mux the spine rule (run `cts_layers`). On the tree stage of the whole run `make_signoff_b3f4a93`, read on its global routes at SS, no clock-net pin is over 80 ps (9 on run `make_signoff_fd2acf9`'s), 12 are over 70 ps (38), the highest are the hub gates' clock inputs at 73.1 ps (which run `make_signoff_fd2acf9` read at 55.0 ps at TT after route) and the fab root mux's scan input reads 39.2 ps (101.5 ps). The routed figures of that run are not in this checkout's records; the row stays pending until `make check-slews` passes on a routed database.
-- Setup at SS: run `make_signoff_fd2acf9` had +13.4 ps against release 1.1's +32.5 ps, on the path from the read-bank register to reorder banks 0 and 1's write data. The flow now keeps the tree stage's and the ECO's hold buffers off stages that such a path shares with its fast siblings (a first repair pass bounded by setup slack), and the ECO gives an SRAM whose inputs have under 35 ps of setup, with room on its hold and read sides, a pad ahead of its clock gate (useful skew, in the plan's Clocking): on run `make_signoff_fd2acf9`'s routed database this took banks 0 and 1 from about 20 to about 41 ps (run `cts_layers`). The swap stage after the ECO's route now gives the cells of every path under 35 ps of setup their SLVT flavor, where it had looked only within 5 ps of a miss: on run `make_signoff_fd2acf9`'s ECO database, 77 cells kept on SLVT took its setup from 13.45 to 39.10 ps, with hold at 2.81 ps (run `cts_layers`). On run `make_signoff_b3f4a93`, before its ECO, the worst setup on the flow's extraction was +19.6 ps (u_cmd_table.rdreq_addr[19], from the always-on north group, clock at 298.9 ps, to the always-on west group, clock at 234.5 ps, both with the path's derates) and banks 0 and 1 had 43.9 and 44.9 ps; its sign-off figures are not in this checkout's records.
+- Clock-tree slews (own check `slews`, pending): release 1.1 has 93 pins over 60 ps at TT in func (94 in shift), worst 126.9 ps. Run `make_signoff_fd2acf9`, after the release, takes the flow of commit fd2acf9 through sign-off (SIGNOFF PASS, 28 groups; trunk met with core 333.2 ps and 52.6 ps of skew at SS) and leaves 10 pins over at TT in func (11 in shift; the same at FF, none over 87.6 ps at SS), worst 73.7 ps, all buffer inputs: its clock stages repeat each spine every 100 um instead of 150, cut the always-on branch's north group (3,305 registers across the north strip) in two, and move a tree buffer whose farthest load lies over 60 um away to the centre of its loads (run `cts_slew_groups`). Eight of the ten are level-4 inputs of the transmit group tx_west_s_e, whose tree the builder ends at depth 2 so that its BUFx12f root drives 16 buffers; a BUFx16f root for each group took the pins over 80 ps at SS on the tree stage's global routes from 9 to 3 and is the next change (run `cts_slew_groups`, third round). The others are the always-on south group's root input (72.9 ps), one receive spine repeater's input (62.4 ps) and, in shift, the fab root mux's scan_clk input (61.2 ps). A repeater on the scan clock's wire was tried and not taken: it made the fab's scan arrival 42 ps later at the tree stage and added about 1,500 hold buffers at the fab inputs. That run is worse than release 1.1 on setup at SS (+13.4 against +32.5 ps) and full-load power (135.53 against 135.18 mW), and has had no `signoff run --release`, views trial or integration notes, so it is not a release (runs/make_signoff_fd2acf9.rst). The flow now routes the clock nets that reach no register, gate or SRAM clock pin (the spines and the trees' upper levels) on M6 and M7 only and estimates them there, since the router had laid every spine on M4 and M5; puts a BUFx16f at the top of each group's tree; and gives the scan clock's wire to the fab root mux the spine rule (run `cts_layers`). On the tree stage of the whole run `make_signoff_b3f4a93`, read on its global routes at SS, no clock-net pin is over 80 ps (9 on run `make_signoff_fd2acf9`'s), 12 are over 70 ps (38), the highest are the hub gates' clock inputs at 73.1 ps (which run `make_signoff_fd2acf9` read at 55.0 ps at TT after route) and the fab root mux's scan input reads 39.2 ps (101.5 ps). On that run's final database (SIGNOFF PASS, 27 groups; the lock group was not applicable to its clone's folder), read with the own check's script on sign-off's extraction, 6 pins are over 60 ps at TT and 8 at FF (worst 63.3 and 65.9 ps), all level-4 buffer inputs of tx_west_s_e, whose root the ECO took to BUFx24; the spines, roots, hub gates and the fab root mux's scan input are within. Its views and own checks were not read; the row stays pending.
+- Setup at SS: run `make_signoff_fd2acf9` had +13.4 ps against release 1.1's +32.5 ps, on the path from the read-bank register to reorder banks 0 and 1's write data. The flow now keeps the tree stage's and the ECO's hold buffers off stages that such a path shares with its fast siblings (a first repair pass bounded by setup slack), and the ECO gives an SRAM whose inputs have under 35 ps of setup, with room on its hold and read sides, a pad ahead of its clock gate (useful skew, in the plan's Clocking): on run `make_signoff_fd2acf9`'s routed database this took banks 0 and 1 from about 20 to about 41 ps (run `cts_layers`). The swap stage after the ECO's route now gives the cells of every path under 35 ps of setup their SLVT flavor, where it had looked only within 5 ps of a miss: on run `make_signoff_fd2acf9`'s ECO database, 77 cells kept on SLVT took its setup from 13.45 to 39.10 ps, with hold at 2.81 ps (run `cts_layers`). On run `make_signoff_b3f4a93`, before its ECO, the worst setup on the flow's extraction was +19.6 ps (u_cmd_table.rdreq_addr[19], from the always-on north group, clock at 298.9 ps, to the always-on west group, clock at 234.5 ps, both with the path's derates) and banks 0 and 1 had 43.9 and 44.9 ps; after its ECO route and swap stage, sign-off reads +31.5 ps at SS (a fab port path, as in release 1.1's +32.5 ps) and hold +6.0 ps at FF (runs/make_signoff_b3f4a93.rst).
 - The latest core sinks belong to a group that one pad took about 24 ps past the others (on_south, 318.9 to 339.1 ps at SS); a finer pad would lower the insertion.
 - Hold buffers at ports (3,893) sit mostly on inputs whose minimum delay is 0 ps from the domain's mean arrival; the functional class (2,752) was not traced path by path.
 - The rtl check rests 177 of 58,030 compare points on random simulation, and compares with scan_en and scan_mode at 0.
