@@ -103,5 +103,9 @@ Every pin over is a level-4 buffer input of the transmit group tx_west_s_e (clkb
 whose root the ECO took to BUFx24; the hub gates' inputs, which read up to 60.5 ps before the ECO, are within after
 the hub driver went to BUFx24. Release 1.1 had 93 pins over at TT in func and run ``make_signoff_fd2acf9`` 10.
 
+Layout of the final database (flow/layout_picture.py, as ``make picture`` draws it):
+
+.. image:: make_signoff_b3f4a93_layout.png
+
 Open when this record was written: the views and the own checks, and with them whether the trunk (insertion, skew, port
 registers, gate spread), power, cells, X and scan figures hold.
