@@ -30,6 +30,8 @@ The protected stream is cut into packets of 1,024 bytes, and the last packet tak
 
 On every beat but the last, ``tkeep`` is all ones. On the last beat, ``tkeep`` has ones from byte 0 to the ICRC's last byte and zeros above.
 
+A received packet has a bad ``tkeep`` when a beat before its last has a ``tkeep`` that is not all ones, when its last beat's ``tkeep`` is not ones from byte 0 to byte ``8*j+3`` of a lane ``j`` and zeros above, or when the bytes that ``tkeep`` and ``tlast`` mark are not its PSN's payload length plus the 4 ICRC bytes (a packet that is too long or too short). Such a packet is a framing fault of the transport. A packet whose ``tkeep`` is good and whose ICRC does not match is an ICRC error, most often a link error.
+
 Commands and completions
 ------------------------
 
@@ -230,7 +232,7 @@ Address   Name            Access  Content
 0x00      ID              RO      0x45445045
 0x04      CONFIG          RW      bit 0 regional clock gating allowed (reset 1); bit 1 packet results on cpl (reset 1)
 0x08      STATUS          RO      5:0 open contexts; 21:6 head PSN; 25:22 regional clocks running (transmit, receive, reorder, merge)
-0x10      ICRC_ERRORS     RW0C    packets with result 3
+0x10      ICRC_ERRORS     RW0C    packets with result 3 whose ``tkeep`` is good and whose ICRC does not match
 0x14      DUPLICATES      RW0C    packets with result 1
 0x18      WINDOW_DROPS    RW0C    packets with result 2
 0x1C      NO_COMMAND      RW0C    packets with result 4
@@ -238,7 +240,10 @@ Address   Name            Access  Content
 0x24      APP_ERRORS      RW0C    blocks with the application tag error bit set
 0x28      REF_ERRORS      RW0C    blocks with the reference tag error bit set
 0x2C      MEMORY_ERRORS   RW0C    read bursts and write responses with SLVERR or DECERR, one a burst
+0x30      TKEEP_ERRORS    RW0C    packets with result 3 whose ``tkeep`` is bad, whatever their ICRC
 ========  ==============  ======  ==================================================================
+
+Every packet with result 3 is counted once, in ICRC_ERRORS or in TKEEP_ERRORS. A packet with a bad ``tkeep`` counts in TKEEP_ERRORS even where its ICRC does not match, since that ICRC covers bytes that ``tkeep`` marks wrongly. Releases up to 1.2 have no TKEEP_ERRORS (0x30 is unmapped there and reads zero) and count both causes in ICRC_ERRORS; TKEEP_ERRORS comes with release 1.3.
 
 Counters are 32 bits and stop at 0xFFFFFFFF. A write of any value clears a counter (RW0C), and an event in the same cycle as the clear is counted after it. CONFIG bit 0 at 0 holds every regional clock running. CONFIG bit 1 at 0 suppresses packet results, for a transport that does not use them. A CSR write during traffic takes effect within 16 core cycles and changes no data.
 

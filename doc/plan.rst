@@ -85,6 +85,38 @@ Seams between units
 - The completion queue takes block verdicts first, then packet results, then command completions.
 - A read error travels with its word as one flop bit per FIFO entry, written and read with the data's pointers, so the transmit path always sees it together with the word. The read status queue carries it to the command table only for the command's status.
 
+Port stages
+~~~~~~~~~~~
+
+Data inputs are registered at the pin, with only buffers in front of their first flop, except the two named below. A ready cannot be registered without a skid buffer on the other side, and the AHB address phase must be sampled in the cycle in which it is valid, so the readies of the output stages and the AHB select reach their stage's enables through logic before the first register. The AXI master takes the valids that it samples as a sink together with its own ready in the same way. The table gives the logic gates from each input to its first registers on the routed database of run ``make_signoff_2b8a380``, on the deepest way of any bit, as ``make port-depth`` counts them. Buffers and inverters are counted apart from logic, and a way passes up to seven buffers, the hold buffers among them. Clocks, resets (each to its synchronizer through one inverter) and scan_mode and scan_en, which the functional mode holds at 0, are not in the table.
+
+==========================================  ========  =====================  ==============================================================================
+Inputs                                      To flops  To clock-gate enables  First registers
+==========================================  ========  =====================  ==============================================================================
+cmd_valid, cmd_data                         0                                pin registers of the command port
+rx_axis_tvalid, tdata, tkeep, tlast, tuser  0                                pin registers of the receive port
+m_axi_rdata, m_axi_rresp, m_axi_rlast       0                                beat registers of the read master
+csr_haddr, csr_hwrite, csr_hsize            0                                address-phase registers
+ring_in_data                                0                                first ring stage
+scan_in                                     0                                first flop of each chain, at SI
+ring_in_valid                               1         0                      stage1_valid, and the first stage's clock gates
+m_axi_rvalid                                1         1                      beat_valid, and the beat registers' clock gates
+m_axi_bvalid                                2                                the response flag (1), m_axi_bready (2)
+m_axi_arready, m_axi_awready                2                                m_axi_arvalid, m_axi_awvalid
+cpl_ready                                   2         2                      cpl_valid, the skid flag, the output and skid words
+m_axi_wready                                2         2 and an inverter      m_axi_wvalid, the skid flag, the output and skid words
+tx_axis_tready                              3         1 and an inverter      txs_ready (3), tx_axis_tvalid and the skid flag (2), the output and skid words
+csr_hsel, csr_hready, csr_htrans[1]         3         1                      address-phase registers (1), state (2 and an inverter), csr_hreadyout (3)
+m_axi_bresp                                 1                                response_resp
+csr_hwdata[1:0]                             2                                request_data
+==========================================  ========  =====================  ==============================================================================
+
+The command and receive port stages load valid, payload and their own ready every cycle and apply the handshake a cycle later, in front of a two-entry skid buffer, so their valids pass no gate. The ring loads its first data stage under clock gates whose enable is ring_in_valid itself, and the one gate to stage1_valid is the fab reset. The read master takes m_axi_rvalid with m_axi_rready and the fab reset in one gate. The write master takes m_axi_bvalid into its response flag in one gate and into m_axi_bready in two, since bready falls in the cycle after each response. No input reaches an output without a register. The bits that the interface specification leaves ignored (csr_haddr[1:0], csr_htrans[0], csr_hwdata[31:2] and rx_axis_tuser[31:21]) drive nothing.
+
+The readies of the output stages with skid buffers, cpl_ready and m_axi_wready, reach the valid and skid flags through two gates and the clock-gate enables of the output and skid words through one or two. m_axi_arready and m_axi_awready reach only the valid they lower, through two gates with the issue and the fab reset. The AHB select forms the access term with csr_hready and csr_htrans[1] in one gate, and that term is the enable of the address-phase registers. The select reaches the state register through two gates and an inverter, and csr_hreadyout through three, since the access takes priority over the state machine and the fab reset over both.
+
+Four ports depart from the rule as built. csr_hwdata[1:0] and m_axi_bresp are data inputs that pass the load-enable muxes of request_data (two gates, loaded in the decode cycle) and response_resp (one gate, loaded while m_axi_bready is 1). Synthesis gates the clock only where four registers or more share an enable, and these registers have two bits each. tx_axis_tready reaches txs_ready, the stage's ready to the segmenter, through three gates, one more than cpl_ready in a stage of the same form. txs_ready is a flop of its own that equals the inverse of the skid flag except during reset and in the cycle after it, where dpe_port_cpl reads the inverse of its skid flag, and dpe_port_tx gives no reason for it. The AHB select, with csr_hready and csr_htrans[1], reaches csr_hreadyout through three gates where the comment in dpe_csr promises one, which is one deeper than the readies with no reason given.
+
 Clocking
 --------
 
