@@ -21,7 +21,7 @@ signoff-early: repair
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/repair.odb
 
 # CI
-# The function checks, coverage among them since RTL freeze, and the flow up to placement run side by side; the
-# flow's own stages stay in sequence.
+# The function checks, coverage among them since RTL freeze, those of the ECO's configuration on its patched copy,
+# and the flow up to placement run side by side; the flow's own stages stay in sequence.
 ci:
-	$(MAKE) -j 4 model-test signoff-function check-x check-floorplan signoff-early
+	$(MAKE) -j 4 model-test signoff-function eco1-function check-x check-floorplan signoff-early

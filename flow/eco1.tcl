@@ -146,7 +146,7 @@ foreach entry $swept {
 }
 
 # PLACEMENT
-# Each new cell starts at the mean place of the start cells that it reaches through eco_place_depth new gates, or
+# Each new cell starts at the median place of the start cells that it reaches through eco_place_depth new gates, or
 # more until it reaches one, and through new registers only where it reaches none otherwise, nets of more than
 # eco_place_fanout pins left out. A new register is thus placed by the start logic
 # around its own cone, and not pulled along a chain of new registers. Fill and decap give way: they are removed and
@@ -158,10 +158,32 @@ set new_gates [dict create]
 foreach cell $eco_cells {
   dict set new_gates [lindex $cell 0] 1
 }
+# A start net that spreads over the block through buffers, or has more than eco_wide_loads loads (a reset, say), does
+# not pull: each new load joins the nearest branch of its tree after legalization (BRANCHES below).
+set eco_wide_loads 8
+set start_nets [dict create]
+foreach net [$block getNets] {
+  set loads 0
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      if {![dict exists $new_gates [$inst getName]] && [dict exists $start_cells [$inst getName]]} {
+        incr loads
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          set buffered 1
+        }
+      }
+    }
+  }
+  if {$buffered || $loads > $eco_wide_loads} {
+    dict set start_nets [$net getName] 1
+  }
+}
 set places [dict create]
 foreach inst $new_cells {
-  set sum_x 0.0
-  set sum_y 0.0
+  set xs {}
+  set ys {}
   set count 0
   set through $new_gates
   for {set pass 0} {$pass < 2 && !$count} {incr pass} {
@@ -172,7 +194,8 @@ foreach inst $new_cells {
     foreach cell $front {
       foreach iterm [$cell getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getITerms]] > $eco_place_fanout} continue
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getITerms]] > $eco_place_fanout
+            || [dict exists $start_nets [$net getName]]} continue
         foreach other [$net getITerms] {
           set neighbour [$other getInst]
           set name [$neighbour getName]
@@ -180,8 +203,8 @@ foreach inst $new_cells {
           dict set seen $name 1
           if {[dict exists $start_cells $name]} {
             lassign [$neighbour getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
+            lappend xs $x
+            lappend ys $y
             incr count
           } elseif {[dict exists $through $name]} {
             lappend next $neighbour
@@ -196,7 +219,25 @@ foreach inst $new_cells {
   if {!$count} {
     error "ECO cell [$inst getName] reaches no start cell"
   }
-  dict set places [$inst getName] [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+  set middle [expr {$count / 2}]
+  dict set places [$inst getName] [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+# The bits of one new register (a counter) stand together, at the median of their own places.
+set stems [dict create]
+foreach flop $eco_flops {
+  set name [lindex $flop 0]
+  regsub {\\\[.*$} $name {} stem
+  dict lappend stems $stem $name
+}
+dict for {stem names} $stems {
+  if {[llength $names] < 2} continue
+  set middle [expr {[llength $names] / 2}]
+  set x [lindex [lsort -integer [lmap name $names {lindex [dict get $places $name] 0}]] $middle]
+  set y [lindex [lsort -integer [lmap name $names {lindex [dict get $places $name] 1}]] $middle]
+  foreach name $names {
+    dict set places $name [list $x $y]
+  }
+  puts "ECO register $stem: [llength $names] bits placed together"
 }
 foreach inst $new_cells {
   $inst setLocation {*}[dict get $places [$inst getName]]
@@ -229,11 +270,62 @@ foreach inst $new_cells {
 }
 puts [format "ECO cells legalized: %d, largest move %.1f um; fill and decap removed: %d" [llength $new_cells] $moved $fill_removed]
 
+# BRANCHES
+# Each new cell's input on a wide start net moves to the net of that net's buffer tree, through non-inverting
+# buffers, whose driver lies nearest to it.
+proc eco_branches {net} {
+  set branches [list $net]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || ![dict exists $::start_cells [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend branches $output
+        lappend pending $output
+      }
+    }
+  }
+  return $branches
+}
+set moved_inputs 0
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $start_nets [$net getName]]} continue
+    set best $net
+    set best_distance 1e30
+    foreach branch [eco_branches $net] {
+      set driver [$branch getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best $branch
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_inputs
+    }
+  }
+}
+puts "ECO inputs moved to a nearer branch of their tree: $moved_inputs"
+
 # CLOCKS
 # A new register joins the leaf net of one of its clock's start registers whose leaf driver lies within
 # eco_leaf_reach um, the nearest, if that leaf stays within eco_leaf_loads sinks; leaf gates of release 1.2 drive up
 # to 16 registers. Registers with no such leaf get leaf gates of their own, copies of the nearest leaf gate of their
-# clock on its tree net, at most eco_leaf_loads registers each, at their registers' mean place.
+# clock on its tree net, at most eco_leaf_loads registers each, at their registers' mean place. They are named as the
+# tree stage names its leaf gates, whose enables the constraints declare unknown so that OpenSTA passes their clock.
 set eco_leaf_loads 16
 set eco_leaf_reach 25.0
 proc eco_sinks {net} {
@@ -297,12 +389,12 @@ dict for {template_name insts} $by_template {
       incr sum_x $x
       incr sum_y $y
     }
-    set gate_name eco1_leaf_gate_[incr eco_leaf_gates]
+    set gate_name clock_leaf_gate_eco1_[incr eco_leaf_gates]
     set gate [odb::dbInst_create $block [$template getMaster] $gate_name]
     foreach pin {CLK ENA SE} {
       [$gate findITerm $pin] connect [[$template findITerm $pin] getNet]
     }
-    set leaf [odb::dbNet_create $block eco1_leaf_net_$eco_leaf_gates]
+    set leaf [odb::dbNet_create $block clock_leaf_net_eco1_$eco_leaf_gates]
     $leaf setSigType CLOCK
     [$gate findITerm GCLK] connect $leaf
     $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]

@@ -73,3 +73,41 @@ $(ECO1_FLOW)/eco1_placed.odb: $(ECO1_FLOW)/eco1_place.stamp | $(ECO1_FLOW)/eco1_
 $(ECO1_FLOW)/eco1_routed.odb: $(ECO1_FLOW)/eco1_route.stamp | $(ECO1_FLOW)/eco1_placed.odb
 	ECO1_ROUTE_INPUT=$(ECO1_FLOW)/eco1_placed.odb ECO1_ROUTE_GUIDES=$(ECO1_FLOW)/eco1.guide ECO1_ROUTE_NAME=eco1_routed \
 		$(ECO1_OPENROAD) -log $(ECO1_FLOW)/eco1_route.log flow/eco1_route.tcl
+
+# ECO REPAIR AND FINAL
+# Setup, slew and hold are repaired on the routed extraction, the repair's nets are routed, and the final database,
+# netlists and SDC are written as the base's final stage writes them.
+$(ECO1_FLOW)/eco1_repair.stamp: $(ECO1_FLOW)/eco1_route.stamp FORCE
+	$(call flow_stamp,flow/eco1_repair.tcl flow/eco1_route.tcl flow/eco1_final.tcl $(FLOW_COMMON) $(FLOW_SDC),$<)
+
+$(ECO1_FLOW)/eco1_repaired.odb: $(ECO1_FLOW)/eco1_repair.stamp | $(ECO1_FLOW)/eco1_routed.odb
+	ECO1_REPAIR_INPUT=$(ECO1_FLOW)/eco1_routed.odb ECO1_REPAIR_SPEF=$(ECO1_FLOW)/eco1_routed.spef \
+		ECO1_START_LIST=$(ECO1_FLOW)/start_instances.txt $(ECO1_OPENROAD) -log $(ECO1_FLOW)/eco1_repair.log flow/eco1_repair.tcl
+	ECO1_ROUTE_INPUT=$(ECO1_FLOW)/eco1_repaired.odb ECO1_ROUTE_GUIDES=$(ECO1_FLOW)/eco1_repair.guide \
+		ECO1_ROUTE_NAME=eco1_repair_routed $(ECO1_OPENROAD) -log $(ECO1_FLOW)/eco1_repair_route.log flow/eco1_route.tcl
+
+# The views' rules in mk/views.mk read the final stamp, which this stage writes for the ECO's folder.
+$(ECO1_FLOW)/final.stamp: $(ECO1_FLOW)/eco1_repair.stamp FORCE
+	$(call flow_stamp,flow/eco1_final.tcl,$<)
+
+$(ECO1_FLOW)/6_final.odb: $(ECO1_FLOW)/final.stamp | $(ECO1_FLOW)/eco1_repaired.odb
+	ECO1_FINAL_INPUT=$(ECO1_FLOW)/eco1_repair_routed.odb $(ECO1_OPENROAD) -log $(ECO1_FLOW)/final.log flow/eco1_final.tcl
+
+$(ECO1_FLOW)/6_final.def $(ECO1_FLOW)/6_final.v $(ECO1_FLOW)/6_final_physical.v $(ECO1_FLOW)/6_final.sdc: $(ECO1_FLOW)/6_final.odb
+
+# GDS, VIEWS, SIGN-OFF AND OWN CHECKS OF THE ECO
+# The base's rules run on the ECO's folders; the four-state check and the power bench take the patched RTL.
+ECO1_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_FLOW) VIEWS_DIR=$(ECO1_VIEWS) CHECK_DIR=$(ECO1_DIR)/checks \
+	CHECK_X_RTL=$(ECO1_SRC)/rtl BENCH_RTL="$(sort $(wildcard $(ECO1_SRC)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)))" \
+	BENCH_SOURCES="$(addprefix $(ECO1_SRC)/,$(BENCH_SOURCES))"
+
+eco1-views: $(ECO1_FLOW)/6_final.odb
+	$(ECO1_MAKE) $(ECO1_FLOW)/6_final.gds views
+
+eco1-signoff-command: eco1-views
+	mkdir -p $(BUILD)/signoff
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/erquy_dpe_eco1 2>&1 \
+		| tee $(BUILD)/signoff/erquy_dpe_eco1.log; exit $${PIPESTATUS[0]}
+
+eco1-own-checks: eco1-views
+	$(ECO1_MAKE) own-checks

@@ -12,9 +12,12 @@ gds: $(FLOW_DIR)/6_final.gds
 views: $(VIEW_FILES)
 
 # STAMPS
-# The repaired routed database is hashed itself, so this stage follows whatever rule builds it.
+# The repaired routed database is hashed itself, so this stage follows whatever rule builds it. An ECO's folder has
+# its own final stage (mk/eco.mk).
+ifneq ($(FLOW_DIR),$(ECO1_FLOW))
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/swap.odb FORCE
 	$(call flow_stamp,$(FLOW_DIR)/swap.odb flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),)
+endif
 
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/final.stamp FORCE
 	$(call flow_stamp,flow/gds.py,$<)
@@ -24,10 +27,12 @@ $(VIEWS_DIR)/views.stamp: $(FLOW_DIR)/final.stamp FORCE
 
 # FINAL
 # The DEF, both netlists and the SDC are written ahead of the database.
+ifneq ($(FLOW_DIR),$(ECO1_FLOW))
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
 	$(FLOW_OPENROAD) -log $(FLOW_DIR)/final.log flow/final.tcl
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final_physical.v $(FLOW_DIR)/6_final.sdc: $(FLOW_DIR)/6_final.odb
+endif
 
 # GDS
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.stamp | $(FLOW_DIR)/6_final.def

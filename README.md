@@ -48,7 +48,7 @@ From run `make_signoff_2b8a380`, the sign-off run of release 1.2, unless another
 - Hold buffers at ports (3,269) sit mostly on inputs whose minimum delay is 0 ps from the domain's mean arrival; the functional class (1,817) was not traced path by path.
 - The rtl check rests 177 of 58,030 compare points on random simulation, and compares with scan_en and scan_mode at 0.
 - Two mutant survivors cannot be seen at the ports (`dpe_axi_rd` line 212, `dpe_rx_check` line 460), and two branches stay uncovered (`dpe_cdc_fifo` line 104, `dpe_reorder` line 200).
-- `tx_axis_tready` reaches the segmenter's ready logic through three gates, `csr_hsel` and `m_axi_wready` through two gates and an inverter, against the plan's rule of registered ports.
+- Port inputs follow the rule for port stages (implementation plan, Port stages) except at four ports, as `make port-depth` counts them on the database of run `make_signoff_2b8a380` (runs/port_depth_make_signoff_2b8a380.txt). `csr_hwdata[1:0]` and `m_axi_bresp` pass the load-enable muxes of two-bit registers (two gates and one), which synthesis does not clock-gate below four registers. `tx_axis_tready` reaches `u_port_tx.txs_ready` through three gates, one more than `cpl_ready` in a stage of the same form. `csr_hsel`, with `csr_hready` and `csr_htrans[1]`, opens the address registers through one gate but reaches `csr_hreadyout` through three.
 - The idle-power check takes its combinational share from the tool's propagation and its activity from the RTL bench.
 - Each ECO route is a new detailed route of the whole block (about 70 minutes); a route that kept the untouched nets' wires needed more memory than the machine has (run `eco_incremental`). The ECO's clock-leaf copies broke hold (run `eco_leaf_split`), so only leaves whose sinks are all far are moved.
 - The V1 guard holds only during the ECO's detailed route, whose wires reach the GDS; the first detailed route, whose wires the ECO removes, runs without it. flow/v1_cuts.py takes each cell's V1 cuts from the library's LEF (pins and obstructions) and looks only at diagonal neighbours within 23 nm; it guards the flow and does not stand in for the rule deck.
