@@ -195,9 +195,36 @@ diff -ruN a/rtl/erquy_dpe.sv b/rtl/erquy_dpe.sv
      .open_contexts  (open_contexts),
      .head_psn       (head_psn),
      .clocks_running ({en_merge_q, en_reorder_q, en_rx_q, en_tx_q}),
+diff -ruN a/tb/dpe_tb_ahb.sv b/tb/dpe_tb_ahb.sv
+--- a/tb/dpe_tb_ahb.sv	2026-12-27 21:17:50.175156030 +0000
++++ b/tb/dpe_tb_ahb.sv	2026-12-27 21:43:24.731398958 +0000
+@@ -46,6 +46,7 @@
+   bit        error_first;
+   int        other_waits;
+   int        max_waits;
++  int        last_waits;
+   bit        quiet;
+   logic      bus_engine;
+   logic      bus_other;
+@@ -58,6 +59,7 @@
+     error_first = 1'b0;
+     other_waits = 0;
+     max_waits = 12;
++    last_waits = 0;
+     quiet = 1'b0;
+     bus_engine = 1'b0;
+     bus_other = 1'b0;
+@@ -138,6 +140,7 @@
+     response = responses.pop_front();
+     read_data = response.data;
+     error = response.error;
++    last_waits = response.waits;
+   endtask
+ 
+   task automatic read(input logic [7:0] address, output logic [31:0] data);
 diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
 --- a/tb/erquy_dpe_tb.sv	2026-12-27 21:17:50.175388947 +0000
-+++ b/tb/erquy_dpe_tb.sv	2026-12-27 21:24:32.921383999 +0000
++++ b/tb/erquy_dpe_tb.sv	2026-12-27 22:32:07.860074295 +0000
 @@ -200,6 +200,7 @@
    localparam logic [7:0] CSR_APP_ERRORS = 8'h24;
    localparam logic [7:0] CSR_REF_ERRORS = 8'h28;
@@ -215,7 +242,7 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
 +  localparam int FAULT_LAST_KEEP = 9;
 +  localparam int FAULT_LAST_FULL = 10;
 +
-+  // Faults for packets with bad packets of every kind, at random
++  // faults of a random mix
 +  localparam int MIXED_FAULTS [10] = '{FAULT_ICRC, FAULT_PAYLOAD, FAULT_KEEP, FAULT_LONG, FAULT_EXTRA, FAULT_SHORT,
 +                                      FAULT_KEEP_ICRC, FAULT_SHORT_ICRC, FAULT_LAST_KEEP, FAULT_LAST_FULL};
  
@@ -265,7 +292,7 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
 +      packet_resolved(packet.psn, result, packet.keep_bad);
 +  endfunction
 +
-+  // Every bad packet counts once: in TKEEP_ERRORS when its tkeep is bad, else in ICRC_ERRORS.
++  // bad packets split by tkeep
 +  function automatic void count_bad(bit keep_bad);
 +    if (keep_bad)
 +      tkeep_error_count++;
@@ -340,7 +367,7 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
 +    if (fault == FAULT_KEEP || fault == FAULT_KEEP_ICRC)
 +      packet.beats[1].keep = 32'h7FFF_FFFF;
 +
-+    // last beat: the same number of bytes one byte up, or every byte
++    // last beat shifted or full
 +    if (fault == FAULT_LAST_KEEP)
 +      packet.beats[last].keep = packet.beats[last].keep << 1;
 +    if (fault == FAULT_LAST_FULL)
@@ -386,7 +413,7 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
      ahb.check(CSR_DUPLICATES, result_count[RESULT_DUPLICATE], '1);
      ahb.check(CSR_WINDOW_DROPS, result_count[RESULT_WINDOW], '1);
      ahb.check(CSR_NO_COMMAND, result_count[RESULT_NO_COMMAND], '1);
-@@ -1128,19 +1177,131 @@
+@@ -1128,19 +1177,130 @@
      ahb.check(CSR_APP_ERRORS, app_error_count, '1);
      ahb.check(CSR_REF_ERRORS, ref_error_count, '1);
      ahb.check(CSR_MEMORY_ERRORS, memory_error_count, '1);
@@ -398,7 +425,7 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
 -      ahb.write(address, 32'h1234_5678);
 -      ahb.check(address, 32'h0, '1);
 -    end
-+  // Engine-domain counters of the bench, cleared as the engine's are.
++  // engine counters of the bench
 +  function automatic void forget_counters();
      for (int i = 0; i < 5; i++)
        result_count[i] = 0;
@@ -451,7 +478,7 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
 +             previous[0], previous[1]);
 +  endtask
 +
-+  // A receive command with a bad ICRC in packet 1, a packet one lane too long at 2 and both faults at 4.
++  // bad ICRC, bad tkeep and both
 +  task automatic bad_packets(input longint address);
 +    int tag;
 +    logic [127:0] word;
@@ -464,10 +491,9 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
 +  endtask
 +
 +  // CLEAR RULE
-+  // A clear of ICRC_ERRORS or TKEEP_ERRORS meets a bad one-beat tail at each core cycle from 24 before the write
-+  // starts to 23 after, so that at some offset the packet's event falls in the cycle of the clear. The counter
-+  // holds at least 1 before each clear and must read 0 or 1 after: an event lost to the clear or a clear lost to
-+  // the event both show. The offset of the cycle itself is not visible at the pins.
++  // A bad one-beat tail is sent at each core cycle from 24 before the clear's write to 23 after, so that at some
++  // offset its event falls in the clear's cycle, which the pins do not show. The counter holds at least 1 before
++  // each clear and must read 0 or 1 after it, so that a lost event or a lost clear both fail.
 +  task automatic clear_sweep(input logic [7:0] address, input int fault, input longint buffer);
 +    logic [127:0] word;
 +    logic [15:0] first;
@@ -523,7 +549,7 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
    endtask
  
    // SCRIPTED PACKETS
-@@ -1158,6 +1319,7 @@
+@@ -1158,6 +1318,7 @@
      packet.tag = 5'(tag);
      packet.psn = psn;
      packet.good = 1'b1;
@@ -531,7 +557,7 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
      packet.file_result = -1;
      packet.beats = {};
      packet_beats(stream, 0, 1024, {11'h0, psn, 5'(tag)}, packet.beats);
-@@ -1249,6 +1411,7 @@
+@@ -1249,6 +1410,7 @@
        packet.psn = beat.user[20:5];
        packet.good = crc32(received, 0, received.size() - 4) == {received[received.size() - 1],
                      received[received.size() - 2], received[received.size() - 3], received[received.size() - 4]};
@@ -539,7 +565,7 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
        packet.file_result = file_results[count][25:23];
        if (file_results[count][22:7] != packet.psn)
          fail("bench: vector packets and results out of step");
-@@ -1354,13 +1517,29 @@
+@@ -1354,13 +1516,29 @@
        wait_quiet("protection errors");
      end
  
@@ -570,7 +596,7 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
  
      // packet 5 valid while 4 is held, a corrupt copy of 5, then 4
      word = prepare_receive(3, 16, 48'h3002_0000, 3'b111);
-@@ -1532,7 +1711,7 @@
+@@ -1532,7 +1710,7 @@
      ahb.write(CSR_STATUS, 32'hFFFF_FFFF);
      ahb.check(CSR_STATUS, 32'h0, 32'h003F_FFFF);
      for (int i = 0; i < 4; i++) begin
@@ -579,7 +605,7 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
        ahb.write(address, 32'hDEAD_BEEF);
        ahb.check(address, 32'h0, '1);
      end
-@@ -1569,6 +1748,7 @@
+@@ -1569,6 +1747,7 @@
  
      // counters count and clear
      word = prepare_receive(1, 8, 48'h6002_0000, 3'b111);
@@ -587,7 +613,7 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
      psn_fault[int'(16'(next_psn - 16'd3))] = FAULT_ICRC;
      prepared_stream_[slot][EXTENDED_BYTES * 3 + 515] ^= 8'h01;
      prepared_stream_[slot][EXTENDED_BYTES * 5 + 519] ^= 8'h01;
-@@ -1585,6 +1765,25 @@
+@@ -1585,6 +1764,25 @@
      wait_quiet("memory error event");
      memory.clear_errors();
      check_counters();
@@ -613,7 +639,24 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
      clear_counters();
  
      // CONFIG writes during traffic: gating off, then on
-@@ -1707,6 +1906,7 @@
+@@ -1610,12 +1808,15 @@
+     join
+     wait_quiet("CONFIG during traffic");
+ 
+-    // packet results off
++    // packet results off, with a bad packet of each kind still counted
+     ahb.write(CSR_CONFIG, 32'h1);
+     wait_cycles(20);
+     results_enabled = 1'b0;
+     receive(3, 8, 48'h6300_0000);
++    psn_fault[int'(16'(next_psn - 16'd4))] = FAULT_ICRC;
++    psn_fault[int'(16'(next_psn - 16'd2))] = FAULT_KEEP;
+     wait_quiet("packet results off");
++    check_counters();
+     results_enabled = 1'b1;
+     ahb.write(CSR_CONFIG, 32'h3);
+     wait_cycles(20);
+@@ -1707,6 +1908,7 @@
        end else begin
          leave_core_reset();
          ahb.check(CSR_ICRC_ERRORS, 32'h0, '1);
@@ -621,13 +664,12 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
        end
      join
      wait_quiet("first cycle after reset");
-@@ -1726,14 +1926,22 @@
+@@ -1726,14 +1928,21 @@
      logic [31:0] value;
      bit error;
  
 -    // mid-traffic at the minimum length, then accesses in the first cycle
-+    // both packet counters counting, mid-traffic with bad packets at the minimum length, then accesses in the first
-+    // cycle and both counters cleared
++    // counters set, a minimum core reset in mid-traffic with bad packets, accesses in the first cycle, counters zero
 +    bad_packets(48'h8400_0000);
 +    wait_quiet("bad packets before a core reset");
 +    check_counters();
@@ -646,14 +688,19 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
      wait_cycles(200);
      fork
        core_reset(40);
-@@ -1741,9 +1949,17 @@
+@@ -1741,9 +1950,22 @@
          #25;
          ahb.check(CSR_ICRC_ERRORS, 32'h0, '1);
          ahb.check(CSR_DUPLICATES, 32'h0, '1);
-+        ahb.check(CSR_TKEEP_ERRORS, 32'h0, '1);
-+        ahb.write(CSR_TKEEP_ERRORS, 32'hFFFF_FFFF);
-+        ahb.write(CSR_ICRC_ERRORS, 32'hFFFF_FFFF);
-+        ahb.check(CSR_TKEEP_ERRORS, 32'h0, '1);
++        for (int i = 0; i < 4; i++) begin
++          logic [7:0] address = i % 2 == 0 ? CSR_TKEEP_ERRORS : CSR_ICRC_ERRORS;
++          if (i < 2)
++            ahb.write(address, 32'hFFFF_FFFF);
++          else
++            ahb.check(address, 32'h0, '1);
++          if (ahb.last_waits != 1)
++            fail($sformatf("CSR %h access in a core reset waits %0d cycles, expected 1", address, ahb.last_waits));
++        end
        end
      join
      first_cycle_accesses(1'b1, 1'b0);
@@ -664,13 +711,12 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
  
      // 100 ns of read latency at full credit, a core reset in each cycle of the first burst
      memory.read_latency = 110;
-@@ -1805,11 +2021,17 @@
+@@ -1805,11 +2027,16 @@
      logic [127:0] word;
      logic [15:0] first;
  
 -    // mid-traffic, then accesses in the first cycle
-+    // both packet counters counting, mid-traffic with bad packets, then accesses in the first cycle and both
-+    // counters kept
++    // counters set, a fab reset in mid-traffic with bad packets, accesses in the first cycle, counters kept
 +    bad_packets(48'h9600_0000);
 +    wait_quiet("bad packets before a fab reset");
 +    check_counters();
@@ -683,7 +729,7 @@ diff -ruN a/tb/erquy_dpe_tb.sv b/tb/erquy_dpe_tb.sv
  
      // each beat of a write burst
      for (int beat = 0; beat < 16; beat++) begin
-@@ -2351,6 +2573,24 @@
+@@ -2351,6 +2578,24 @@
      wait_results();
      hold_packets(word, 1'b0);
      wait_quiet("good copies right behind bad ones, longer");

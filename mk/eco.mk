@@ -47,8 +47,11 @@ ECO1_OPENROAD = FLOW_DIR=$(ECO1_FLOW) NUM_CORES=$(NUM_CORES) openroad -no_init -
 
 eco1: $(ECO1_FLOW)/6_final.odb
 
+# The synthesis runs in a make of its own on the patched copy, where mk/flow.mk's rule builds this file.
+ifneq ($(FLOW_DIR),$(ECO1_SYNTH_DIR))
 $(ECO1_SYNTH_DIR)/synth.v: $(ECO1_SRC)/patched FORCE
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO1_SYNTH_DIR) FLOW_RTL_DIR=$(ECO1_SRC)/rtl synth
+endif
 
 $(ECO1_FLOW)/eco1_patch.stamp: $(ECO1_START) $(ECO1_SYNTH_DIR)/synth.v FORCE
 	$(call flow_stamp,$(ECO1_START) $(ECO1_BASE_SYNTH) $(ECO1_SYNTH_DIR)/synth.v flow/eco_cones.py flow/eco_instances.tcl,)
