@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Functional ECO patch from two synthesized netlists.
 
-usage: eco_cones.py OLD_NETLIST NEW_NETLIST DB_INSTANCES LEF... --tcl OUT.tcl --report OUT.txt
+usage: eco_cones.py OLD_NETLIST NEW_NETLIST DB_INSTANCES LEF... --liberty LIB... [--copy PATTERN...]
+                    --tcl OUT.tcl --report OUT.txt
 
 Every net of both netlists gets a structural signature: a register, macro or port output is named, a buffer passes
 its input's signature on, a clock gate is its enable and clock, and any other gate is its function and its inputs'
@@ -39,27 +40,22 @@ class Netlist:
                     high, low = [int(v) for v in width[1:-1].split(":")]
                     bits = ["%s[%d]" % (name, i) for i in range(min(low, high), max(low, high) + 1)]
                 (self.inputs if direction == "input" else self.outputs).update(bits)
-        cell = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*$")
-        pin = re.compile(r"^\s*\.(\w+)\((.*)\),?\s*$")
-        current = None
-        for line in text.splitlines():
-            if current is None:
-                match = cell.match(line)
-                if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
-                    current = (match.group(1), {})
-                    self.insts[match.group(2)] = current
+        body = re.sub(r"/\*.*?\*/|\(\*.*?\*\)", "", text, flags=re.S)
+        statement = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
+        connection = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+        for match in statement.finditer(body):
+            if match.group(1) in ("module", "input", "output", "wire", "assign", "inout"):
                 continue
-            match = pin.match(line)
-            if match:
-                net = match.group(2).strip()
+            pins = {}
+            for pin, net in connection.findall(match.group(3)):
+                net = net.strip()
                 if net.startswith("{"):
                     bits = [normal_net(bit) for bit in net.strip("{} ").split(",")]
                     for index, bit in enumerate(reversed(bits)):
-                        current[1]["%s[%d]" % (match.group(1), index)] = bit
+                        pins["%s[%d]" % (pin, index)] = bit
                 elif net:
-                    current[1][match.group(1)] = normal_net(net)
-            elif line.strip().startswith(");"):
-                current = None
+                    pins[pin] = normal_net(net)
+            self.insts[match.group(2)] = (match.group(1), pins)
         if not self.insts:
             raise SystemExit("eco_cones: no cells read from %s" % path)
 
@@ -214,6 +210,8 @@ def main():
     parser.add_argument("db_instances")
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--copy", nargs="*", default=[],
+                        help="register name patterns whose differing cones are copied even where they simulate equal")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -358,6 +356,11 @@ def main():
                 if p not in old_pins or (old_signatures.value(old_pins[p], boundary, liberty, mask)
                                          != new_signatures.value(new_pins[p], boundary, liberty, mask)):
                     found.add((name, p))
+    import fnmatch
+    for name, differing in changed:
+        plain = name[1:] if name.startswith("\\") else name
+        if any(fnmatch.fnmatchcase(plain, pattern) for pattern in args.copy):
+            found.update((name, p) for p in differing)
     changed = [(name, [p for p in differing if (name, p) in found]) for name, differing in changed]
     changed = [(name, differing) for name, differing in changed if differing]
     missing = sorted(n for n, (m, _) in old.insts.items() if is_sequential(m) and n not in new.insts)

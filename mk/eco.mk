@@ -88,6 +88,8 @@ $(ECO1_FLOW)/eco1_repaired.odb: $(ECO1_FLOW)/eco1_repair.stamp | $(ECO1_FLOW)/ec
 		ECO1_START_LIST=$(ECO1_FLOW)/start_instances.txt $(ECO1_OPENROAD) -log $(ECO1_FLOW)/eco1_repair.log flow/eco1_repair.tcl
 	ECO1_ROUTE_INPUT=$(ECO1_FLOW)/eco1_repaired.odb ECO1_ROUTE_GUIDES=$(ECO1_FLOW)/eco1_repair.guide \
 		ECO1_ROUTE_NAME=eco1_repair_routed $(ECO1_OPENROAD) -log $(ECO1_FLOW)/eco1_repair_route.log flow/eco1_route.tcl
+	openroad -python -no_splash -exit flow/v1_cuts.py $(ECO1_FLOW)/eco1_repair_routed.odb $(ECO1_FLOW)/eco1_v1_cuts.txt \
+		|| { mv $(ECO1_FLOW)/eco1_repaired.odb $(ECO1_FLOW)/eco1_v1_failed.odb; exit 1; }
 
 # The views' rules in mk/views.mk read the final stamp, which this stage writes for the ECO's folder.
 $(ECO1_FLOW)/final.stamp: $(ECO1_FLOW)/eco1_repair.stamp FORCE
@@ -114,3 +116,9 @@ eco1-signoff-command: eco1-views
 
 eco1-own-checks: eco1-views
 	$(ECO1_MAKE) own-checks
+
+# The [frozen] table of the ECO's configuration lists the swept gates by name: `make eco1-frozen` writes it again from
+# the ECO stage's list of changes, to be committed with the ECO.
+.PHONY: eco1-frozen
+eco1-frozen: $(ECO1_FLOW)/eco1_placed.odb
+	python3 flow/eco1_frozen.py $(ECO1_FLOW)/eco1_changes.txt signoff/erquy_dpe_eco1.frozen.toml
