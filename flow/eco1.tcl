@@ -222,6 +222,7 @@ foreach inst $new_cells {
   set middle [expr {$count / 2}]
   dict set places [$inst getName] [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
 }
+
 # The bits of one new register (a counter) stand together, at the median of their own places.
 set stems [dict create]
 foreach flop $eco_flops {
@@ -239,6 +240,46 @@ dict for {stem names} $stems {
   }
   puts "ECO register $stem: [llength $names] bits placed together"
 }
+# Then each new gate moves, over eco_place_rounds rounds, to the mean place of all its neighbours on nets that pull,
+# new cells at their places of the round before, so that the new gates gather between their registers. The new
+# registers stay where their own start logic put them.
+set eco_place_rounds 20
+for {set round 0} {$round < $eco_place_rounds} {incr round} {
+  set next_places $places
+  foreach inst $new_cells {
+    if {![dict exists $new_gates [$inst getName]]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getITerms]] > $eco_place_fanout
+          || [dict exists $start_nets [$net getName]]} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set name [$neighbour getName]
+        if {$neighbour eq $inst} continue
+        if {[dict exists $places $name]} {
+          lassign [dict get $places $name] x y
+        } elseif {[dict exists $start_cells $name]} {
+          lassign [$neighbour getLocation] x y
+        } else {
+          continue
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set next_places [$inst getName] [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+    } else {
+      dict set next_places [$inst getName] [dict get $places [$inst getName]]
+    }
+  }
+  set places $next_places
+}
+
 foreach inst $new_cells {
   $inst setLocation {*}[dict get $places [$inst getName]]
   $inst setPlacementStatus PLACED
@@ -272,12 +313,14 @@ puts [format "ECO cells legalized: %d, largest move %.1f um; fill and decap remo
 
 # BRANCHES
 # Each new cell's input on a wide start net moves to the net of that net's buffer tree, through non-inverting
-# buffers, whose driver lies nearest to it.
+# buffers, whose driver lies nearest to it, each buffer level counting as eco_branch_level um more: a level is about
+# 100 ps at SS, as much as that length of a signal wire with its load.
+set eco_branch_level 40.0
 proc eco_branches {net} {
-  set branches [list $net]
-  set pending [list $net]
+  set branches [list [list $net 0]]
+  set pending [list [list $net 0]]
   while {[llength $pending]} {
-    set current [lindex $pending 0]
+    lassign [lindex $pending 0] current depth
     set pending [lrange $pending 1 end]
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -285,8 +328,8 @@ proc eco_branches {net} {
       if {![regexp {^BUF} [[$inst getMaster] getName]] || ![dict exists $::start_cells [$inst getName]]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
-        lappend branches $output
-        lappend pending $output
+        lappend branches [list $output [expr {$depth + 1}]]
+        lappend pending [list $output [expr {$depth + 1}]]
       }
     }
   }
@@ -301,11 +344,12 @@ foreach inst $new_cells {
     if {$net eq "NULL" || ![dict exists $start_nets [$net getName]]} continue
     set best $net
     set best_distance 1e30
-    foreach branch [eco_branches $net] {
+    foreach entry [eco_branches $net] {
+      lassign $entry branch depth
       set driver [$branch getFirstOutput]
       if {$driver eq "NULL"} continue
       lassign [[$driver getInst] getLocation] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      set distance [expr {abs($dx - $x) + abs($dy - $y) + $depth * $eco_branch_level * $dbu}]
       if {$distance < $best_distance} {
         set best $branch
         set best_distance $distance
