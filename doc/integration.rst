@@ -5,6 +5,8 @@ Erquy-DPE is one hard block, ``erquy_dpe``, placed between the two ends of the c
 
 Figures name the run that made them. Run ``make_signoff_2b8a380`` is the last whole sign-off run, and its sign-off commit 2b8a380 is release 1.2. Its final database is the one that the views, the trunk report and the ring pin table below were read from. Its sign-off passed: SIGNOFF PASS with 28 groups (runs/release_1.2.rst gives the release run). The worst setup slack is +39.2 ps (func, SS) and the worst hold slack +2.5 ps (func, FF). Release 1.1 is commit 855f394, run ``make_signoff_855f394``, and release 1.0 commit 026a4ba, run ``make_signoff_026a4ba``, on the same outline and pins, with other clock trees; where a figure below is an earlier release's, it says so.
 
+Release 1.3 will be functional ECO 1 on release 1.2's routed database, and is not signed off yet (runs/eco1_trials.rst). It changes the CSR map only: ICRC_ERRORS (0x10) counts result-3 packets whose ``tkeep`` is good, and TKEEP_ERRORS (0x30, word 12) counts those with a bad ``tkeep`` (interface specification, CSR slave). Pins, pin order, outline and abstract stay those of release 1.2, which the ECO's configuration holds frozen; firmware written for release 1.2 reads 0x30 as zero there and finds every result-3 packet in ICRC_ERRORS. The figures below are release 1.2's until release 1.3 is signed off.
+
 Older figures come from run ``make_signoff_f216b99``, the whole sign-off run on the earlier outline of 323.406 x 162.81 um, and from run ``eco_enable_routed``, an ECO trial on its routed database with the same outline and pins. The views trial read the views of run eco_enable_routed into a small top (run ``views_trial``) and read those of run make_signoff_026a4ba again on the fixed outline (run ``views_trial_026a4ba``). Run ``views_trial_model_fix`` rebuilt the Liberty models of that database with the causes of their optimism fixed and read them into the same top, and run ``views_trial_026a4ba_check`` timed release 1.0's models by the same check. Run ``views_trial_855f394`` read the views of release 1.1 into the same top, and run ``views_trial_2b8a380`` those of release 1.2.
 
 Placement

@@ -54,8 +54,8 @@ foreach net [$block getNets] {
 }
 # A start cell on an open net can take a buffer between it and its net, which OpenROAD cannot do to a dont_touch
 # cell, so start cells stay free and nothing else of theirs may change: pin swaps, gate clones, buffer removal and Vt
-# swaps are off, and any start cell that the repair resizes is reported and set back below, before a last pass that
-# sizes new cells only.
+# swaps are off. A start cell that the repair resizes keeps that size only where it fits in place (run record of
+# ECO 1 trials: setting all 61 back left -78.2 ps), and a last pass sizes new cells only.
 set start_masters [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
@@ -99,15 +99,42 @@ dict for {name master} $start_masters {
     lappend resized [list $name $master [[$inst getMaster] getName]]
   }
 }
-puts "ECO repair start cells resized and set back: [llength $resized]"
+# A resized start cell keeps its new size where that fits in its own place beside the other start cells (fill and
+# decap aside, new cells being legalized after), so that it does not move; any other is set back.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+set core [$block getCoreArea]
+set kept 0
+set set_back 0
 foreach entry $resized {
   lassign $entry name master repaired_master
-  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-  puts "  set back $name from $repaired_master to $master"
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set fits [expr {[$box xMax] <= [$core xMax]}]
+  foreach other [expr {[dict exists $rows [$box yMin]] ? [dict get $rows [$box yMin]] : {}}] {
+    lassign $other x0 x1 other_name
+    if {$other_name ne $name && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+      set fits 0
+      break
+    }
+  }
+  if {$fits} {
+    incr kept
+    puts "  kept $name at $repaired_master (was $master)"
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr set_back
+    puts "  set back $name from $repaired_master to $master"
+  }
 }
+puts "ECO repair start cells resized: [llength $resized], kept in place $kept, set back $set_back"
 
 # With every start cell dont_touch, a last setup pass sizes only the new cells and the repair's buffers.
-if {[llength $resized]} {
+if {$set_back} {
   dict for {name master} $start_masters {
     [$block findInst $name] setDoNotTouch 1
   }

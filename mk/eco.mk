@@ -86,16 +86,18 @@ $(ECO1_FLOW)/eco1_repair.stamp: $(ECO1_FLOW)/eco1_route.stamp FORCE
 $(ECO1_FLOW)/eco1_repaired.odb: $(ECO1_FLOW)/eco1_repair.stamp | $(ECO1_FLOW)/eco1_routed.odb
 	ECO1_REPAIR_INPUT=$(ECO1_FLOW)/eco1_routed.odb ECO1_REPAIR_SPEF=$(ECO1_FLOW)/eco1_routed.spef \
 		ECO1_START_LIST=$(ECO1_FLOW)/start_instances.txt $(ECO1_OPENROAD) -log $(ECO1_FLOW)/eco1_repair.log flow/eco1_repair.tcl
+
+$(ECO1_FLOW)/eco1_repair_routed.odb: $(ECO1_FLOW)/eco1_repair.stamp | $(ECO1_FLOW)/eco1_repaired.odb
 	ECO1_ROUTE_INPUT=$(ECO1_FLOW)/eco1_repaired.odb ECO1_ROUTE_GUIDES=$(ECO1_FLOW)/eco1_repair.guide \
 		ECO1_ROUTE_NAME=eco1_repair_routed $(ECO1_OPENROAD) -log $(ECO1_FLOW)/eco1_repair_route.log flow/eco1_route.tcl
 	openroad -python -no_splash -exit flow/v1_cuts.py $(ECO1_FLOW)/eco1_repair_routed.odb $(ECO1_FLOW)/eco1_v1_cuts.txt \
-		|| { mv $(ECO1_FLOW)/eco1_repaired.odb $(ECO1_FLOW)/eco1_v1_failed.odb; exit 1; }
+		|| { mv $(ECO1_FLOW)/eco1_repair_routed.odb $(ECO1_FLOW)/eco1_v1_failed.odb; exit 1; }
 
 # The views' rules in mk/views.mk read the final stamp, which this stage writes for the ECO's folder.
 $(ECO1_FLOW)/final.stamp: $(ECO1_FLOW)/eco1_repair.stamp FORCE
 	$(call flow_stamp,flow/eco1_final.tcl,$<)
 
-$(ECO1_FLOW)/6_final.odb: $(ECO1_FLOW)/final.stamp | $(ECO1_FLOW)/eco1_repaired.odb
+$(ECO1_FLOW)/6_final.odb: $(ECO1_FLOW)/final.stamp | $(ECO1_FLOW)/eco1_repair_routed.odb
 	ECO1_FINAL_INPUT=$(ECO1_FLOW)/eco1_repair_routed.odb $(ECO1_OPENROAD) -log $(ECO1_FLOW)/final.log flow/eco1_final.tcl
 
 $(ECO1_FLOW)/6_final.def $(ECO1_FLOW)/6_final.v $(ECO1_FLOW)/6_final_physical.v $(ECO1_FLOW)/6_final.sdc: $(ECO1_FLOW)/6_final.odb

@@ -1,7 +1,7 @@
 # SIGN-OFF
 # `make signoff` builds the routed block, its GDS and views, runs the sign-off command whole and then the project's own
-# checks. An own check that misses its target is open, not failed, while signoff/pending lists its key (a key
-# without a colon); any other miss fails the target.
+# checks, then the same for functional ECO 1 on that block. An own check that misses its target is open, not failed,
+# while signoff/pending lists its key (a key without a colon); any other miss fails the target.
 SIGNOFF_OUT ?= $(BUILD)/signoff/erquy_dpe
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which the check 'record' compares later runs with.
 SIGNOFF_FLAGS ?=
@@ -65,8 +65,11 @@ own-checks: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds views
 	done; \
 	exit $$failed
 
+# The ECO's configuration and own checks follow the base's, on the ECO's database (mk/eco.mk).
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff-command || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	exit $$status

@@ -70,3 +70,6 @@ swap_sdc_order,2026-12-27,2b8a380,swap,44.35,,,2.97,,,,,"swap stage on make_sign
 make_signoff_2b8a380,2026-12-27,2b8a380,signoff,39.2,,0,2.5,0,0,14359,93800,"make signoff NUM_CORES=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record in a clean clone beside the locked limits (started at 1ee7cfa; tree stage on at eb9545e; swap stage and sign-off at 2b8a380): SIGNOFF PASS 28 (lock applied); every own check passes, slews included (0 pins over at SS, TT, FF in both modes; worst 59.0 ps at TT); trunk core 314.6 / 45.1 ps at SS; hold buffers 8,303; release 1.2"
 release_1.2,2026-12-27,2b8a380,signoff,39.2,,0,2.5,0,0,14359,93800,signoff run signoff/erquy_dpe.toml --release -j 8 in the clone of run make_signoff_2b8a380: SIGNOFF PASS 29 (record 19 of 19)
 views_trial_2b8a380,2026-12-27,2b8a380,views,,,,6.6,,,,,"make views-trial NUM_CORES=4 on release 1.2's views: TRIAL PASS in func and shift at SS, TT and FF; model at most 1.0 ps optimistic (hold, ring_out_data[343], SS); worst port slack from the netlist +472.2 ps setup (func SS), +6.6 ps hold (shift FF)"
+eco1_trial_mean,2026-12-27,3568fd2,eco route,-605.0,,-19693,1.1,,0,,,"ECO 1 on release 1.2's final database, new cells at the mean place of their neighbours: route 42.3 min, 0 DRC; repair trial to -134.6 ps with 15 registers unclocked on misnamed leaf gates (see runs/eco1_trials.rst)"
+eco1_trial_median,2026-12-27,ec09a23,eco repair,-78.2,,-4920,2.5,,0,,,"median places, counter bits together: -861.4 ps after the route (41.5 min, 0 DRC), -78.2 ps after the repair with 61 start-cell resizes set back; the second route was stopped by the kernel for memory"
+eco1_trial_equiv,2026-12-28,262de66,eco equiv,,,,,,,,,"signoff --only equiv,structure,crossings on a final netlist of the relaxed placement: structure 7/7, crossings 10/10, equiv 5/6 with 54 CRC-term registers undecided"

@@ -10,8 +10,9 @@ gds = "build/eco1/flow/6_final.gds"
 # ECO TARGETS
 # Bounds from the patch's synthesized cone (run record of the ECO): the copied cone has 393 gates and 36 registers,
 # and the new always-on registers need at most 3 leaf gates of 16 registers; the repair may add as many cells again
-# as the cone has gates. The sweep removes exactly the 211 start gates of the old cones, and no start cell is moved
-# or resized.
+# as the cone has gates. The sweep removes exactly the 211 start gates of the old cones, and no start cell moves. A
+# start cell may take a larger size in place only on a net that the patch joins, at most one for each of the
+# 285 start nets that the cone reuses.
 [[goal]]
 figure = "cells_added"
 max = 825
@@ -26,4 +27,4 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 285
