@@ -82,8 +82,9 @@ placement (logic as routed, no repair buffers), against the resynthesized patch:
 - equiv 5 of 6: "54 of 17991 registers' next states are undecided", after ``&fraig -x -C 50000; &sat -a -z -C 50000``:
   u_tx_segment.stage2_data_term_q (32 bits), u_tx_protect.stage2_data_term_q (16) and 6 bits of
   u_rx_check.ctx_icrc_term_q. Their RTL is unchanged and they simulate equal; synthesis of the patched RTL mapped their
-  CRC XOR trees differently from release 1.2's, and the ECO keeps release 1.2's gates there. Copying those 80
-  registers' cones as well (eco_cones.py --copy) would take the copied gates from 393 to 5,454, mostly XNOR2.
+  CRC XOR trees differently from release 1.2's, and the ECO keeps release 1.2's gates there. Copying those 54
+  registers' cones as well (eco_cones.py --copy) would take the copied gates from 393 to 3,606, mostly XNOR2, and
+  all 80 bits of the three registers to 5,454.
 - signoff's frozen check on a final database written from a placed trial: ports, pins, pin_order and outline
   unchanged; placement lists the 211 swept gates as removed and clock_tree the 36 new registers and the leaf gate as
   added, which signoff/erquy_dpe_eco1.frozen.toml now excepts. Figures: cells_added 430, cells_removed 211,

@@ -42,7 +42,7 @@ Release 1.3 is functional ECO 1 on release 1.2's routed database and is not sign
 
 ## Open items
 
-- Release 1.3 (ECO 1) is not signed off. Setup after the ECO's repair was -78.2 ps in run `eco1_trial_median`, on the read path from the fab-side request word through release 1.2's decode tree into the new response mux, once the repair's 61 resizes of start cells had been set back; the relaxed placement of commit 262de66 and resizes kept in place were not routed this session. Signoff's equiv leaves 54 registers undecided (u_tx_segment.stage2_data_term_q, u_tx_protect.stage2_data_term_q and 6 bits of u_rx_check.ctx_icrc_term_q): their RTL is unchanged, but the synthesis of the patched RTL mapped their CRC XOR trees differently from release 1.2's, which the ECO keeps; copying their cones too would take the ECO from 393 to 5,454 copied gates. The ECO's GDS, views, own checks and the release run from a clean checkout are not done.
+- Release 1.3 (ECO 1) is not signed off. Setup after the ECO's repair was -78.2 ps in run `eco1_trial_median`, on the read path from the fab-side request word through release 1.2's decode tree into the new response mux, once the repair's 61 resizes of start cells had been set back; the relaxed placement of commit 262de66 and resizes kept in place were not routed this session. Signoff's equiv leaves 54 registers undecided (u_tx_segment.stage2_data_term_q, u_tx_protect.stage2_data_term_q and 6 bits of u_rx_check.ctx_icrc_term_q): their RTL is unchanged, but the synthesis of the patched RTL mapped their CRC XOR trees differently from release 1.2's, which the ECO keeps; copying the cones of those 54 too would take the ECO from 393 to 3,606 copied gates (5,454 with the other 26 bits of those registers). The ECO's GDS, views, own checks and the release run from a clean checkout are not done.
 - `make signoff` runs the ECO's configuration and own checks after the base's, one after the other; running the base's sign-off beside the ECO's stages is not done, since each of the ECO's detailed routes peaks at 41.7 GB of the machine's 47.
 - The patched bench fixes a bench fault of release 1.2's (FAULT_PAYLOAD flipped its byte before the ICRC was computed, so that copy carried a matching ICRC); the released bench in `tb/` keeps it, where both copies that use it are duplicates with unchanged results. Three hand mutants of the new lines survive the patched bench: an event dropped in the cycle of a clear (the pins cannot show which cycle is the clear's), the stop at 0xFFFFFFFF (2^32 events), and `ev_tkeep` without its receive-enable term (likely equivalent, not proved).
 
