@@ -1,7 +1,7 @@
 ECO 1 trials on release 1.2's database
 ======================================
 
-Runs ``eco1_trial_mean``, ``eco1_trial_median`` and ``eco1_trial_equiv``, on the final database of run
+Runs ``eco1_trial_mean``, ``eco1_trial_median``, ``eco1_trial_relaxed`` and ``eco1_trial_equiv``, on the final database of run
 ``make_signoff_2b8a380`` (release 1.2), at commits 3568fd2 to 262de66. None of them reached a signed-off database.
 
 Start and patch
@@ -46,16 +46,22 @@ eco1_trial_mean                 -605.0 ps, hold      -134.6 ps (the       New ce
                                                      below)               new loads at their roots
 eco1_trial_median               -861.4 ps, hold      -78.2 ps, TNS        Median places and the counter together;
                                 +2.51 ps, TNS        -4,920 ps, after     the new gates themselves stayed spread,
-                                -35,671 ps           61 start cells'      with 15 to 33 fF on single-fanout nets
-                                                     resizes were set
-                                                     back
+                                -35,671 ps           61 start cells'      with 15 to 33 fF on single-fanout nets;
+                                                     resizes were set     with 30 of the resizes kept in place
+                                                     back                 the same repair read -72.4 ps
+eco1_trial_relaxed              -263.9 ps, hold      -91.2 ps, hold       New gates relaxed toward their
+                                -6.83 ps (-7.87      +2.62 ps, TNS        neighbours (commit 262de66), resizes
+                                with the SDC read    -8,054 ps; 66        kept where they fit (16 of 30); setup
+                                after the SPEF),     repair cells         is still short on the same two paths
+                                TNS -20,764 ps
 ==============================  ===================  ===================  =====================================
 
 Setup is worst on the read path from the fab-side request_word through release 1.2's four-level decode tree into
 the new response_data mux (a max-delay crossing of 1,000 ps) and on the new counter's carry and saturation chain.
 With the new gates relaxed toward their neighbours (commit 262de66) the placement estimate of the worst read path
 went from -641.5 to -218.2 ps and the counter's bits stayed beside the CSR block (x 170 to 179 um, y 17 to 27 um);
-release 1.2's own paths read at least +10.1 ps on the same estimate. That placement was routed in no trial.
+release 1.2's own paths read at least +10.1 ps on the same estimate. Routed (run eco1_trial_relaxed) it read
+-263.9 ps, and -91.2 ps after the repair, so the placement alone does not close it.
 
 - The leaf gates that the ECO adds were first named eco1_leaf_gate_*, which the flow's constraints do not declare
   unknown at their enables, so OpenSTA passed no clock through them and 15 registers were unclocked in the flow's
@@ -67,7 +73,7 @@ release 1.2's own paths read at least +10.1 ps on the same estimate. That placem
   buffer removal and Vt swaps are off, and start cells that the repair resizes are set back: 61 were, which left
   -78.2 ps.
 - Each detailed route kept the untouched nets' wires but worked over the whole block, as a first route does:
-  41.5 to 42.3 minutes on 8 threads, peak 41.4 to 41.7 GB, 0 violations at the end.
+  41.5 to 59.8 minutes on 8 threads, peak 41.4 to 43.1 GB, 0 violations at the end.
 - The second route of eco1_trial_median did not run: a project script run beside the first route of the relaxed
   placement took the free memory, and the kernel stopped the route (``Out of memory: Killed process ...
   (openroad.bin) ... anon-rss:41197960kB``).

@@ -73,3 +73,4 @@ views_trial_2b8a380,2026-12-27,2b8a380,views,,,,6.6,,,,,"make views-trial NUM_CO
 eco1_trial_mean,2026-12-27,3568fd2,eco route,-605.0,,-19693,1.1,,0,,,"ECO 1 on release 1.2's final database, new cells at the mean place of their neighbours: route 42.3 min, 0 DRC; repair trial to -134.6 ps with 15 registers unclocked on misnamed leaf gates (see runs/eco1_trials.rst)"
 eco1_trial_median,2026-12-27,ec09a23,eco repair,-78.2,,-4920,2.5,,0,,,"median places, counter bits together: -861.4 ps after the route (41.5 min, 0 DRC), -78.2 ps after the repair with 61 start-cell resizes set back; the second route was stopped by the kernel for memory"
 eco1_trial_equiv,2026-12-28,262de66,eco equiv,,,,,,,,,"signoff --only equiv,structure,crossings on a final netlist of the relaxed placement: structure 7/7, crossings 10/10, equiv 5/6 with 54 CRC-term registers undecided"
+eco1_trial_relaxed,2026-12-28,2e9ef87,eco repair,-91.2,,-8054,2.6,,0,,,"new gates relaxed toward their neighbours, start-cell resizes kept where they fit (16 of 30): -263.9 ps and hold -6.83 ps after the route (59.8 min, peak 43.1 GB, 0 DRC), -91.2 ps and hold +2.62 ps after the repair; second route not run"
